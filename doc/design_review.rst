@@ -70,8 +70,8 @@ the testbench.
        cycle is mostly idle.
      - serious
      - Each node stores running counts per 16-bit group, which cuts the count to 16 bits, and the
-       stride mask is registered a cycle early. Placed timing decides whether more work moves into
-       the read cycle.
+       stride is registered at the address edge, so its masks are decoded in the read cycle. Placed
+       timing decides whether more work moves into the read cycle.
      - placed slow-corner timing of the trie stages, run record on slice placement (address cycle
        +198 ps, level-4 result index +148 ps)
    * - 7

@@ -1,6 +1,7 @@
 // One 6-bit stride level (1 to 4) of a tree-bitmap trie, with the node read at the address edge.
 // In the read cycle we take the 16-bit group of each bitmap that holds the stride's bits, mask it
-// with masks registered from the stride at the address edge, and keep the longest internal match.
+// with masks decoded from the stride registered at the address edge, and keep the longest internal
+// match.
 // In the address cycle that follows, each group's popcount is added to its stored count and base,
 // which gives the child node and the longest prefix's result.
 module pce_trie_level
@@ -41,36 +42,20 @@ module pce_trie_level
     return {GROUP_BITS{1'b1}} >> (GROUP_BITS - 1 - int'(offset));
   endfunction
 
-  function automatic logic [4:0] popcount(input logic [GROUP_BITS-1:0] bits);
+  function automatic logic [4:0] popcount(input logic [GROUP_BITS-2:0] bits);
     logic [4:0] total;
     total = '0;
-    for (int i = 0; i < GROUP_BITS; i++) begin
+    for (int i = 0; i < GROUP_BITS - 1; i++) begin
       total = total + 5'(bits[i]);
     end
     return total;
   endfunction
 
-  // group and masks of the internal bit of each relative length for this stride
-  logic [LENGTHS-1:0][GROUP_SELECT_BITS-1:0] length_group;
-  logic [LENGTHS-1:0][GROUP_BITS-1:0] length_upto;
-
-  for (genvar length = 0; length < LENGTHS; length++) begin : g_position
-    logic [STRIDE_BITS-1:0] position;
-
-    assign position = STRIDE_BITS'((1 << length) - 1)
-                      + STRIDE_BITS'(stride >> (STRIDE_BITS - length));
-    assign length_group[length] = position[STRIDE_BITS-1 -: GROUP_SELECT_BITS];
-    assign length_upto[length] = upto_mask(position[OFFSET_BITS-1:0]);
-  end
-
-  // address edge: read flag, carried result and stride masks
+  // address edge: read flag, carried result and stride
   logic node_read;
   logic read_best_valid;
   logic [RESULT_INDEX_BITS-1:0] read_best_index;
-  logic [GROUP_SELECT_BITS-1:0] external_group;
-  logic [GROUP_BITS-1:0] external_upto;
-  logic [LENGTHS-1:0][GROUP_SELECT_BITS-1:0] internal_group;
-  logic [LENGTHS-1:0][GROUP_BITS-1:0] internal_upto;
+  logic [STRIDE_BITS-1:0] read_stride;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -87,11 +72,26 @@ module pce_trie_level
       read_best_index <= best_index_in;
     end
     if (request) begin
-      external_group <= stride[STRIDE_BITS-1 -: GROUP_SELECT_BITS];
-      external_upto <= upto_mask(stride[OFFSET_BITS-1:0]);
-      internal_group <= length_group;
-      internal_upto <= length_upto;
+      read_stride <= stride;
     end
+  end
+
+  // read cycle: group and masks of the external bit and of the internal bit of each relative length
+  logic [GROUP_SELECT_BITS-1:0] external_group;
+  logic [GROUP_BITS-1:0] external_upto;
+  logic [LENGTHS-1:0][GROUP_SELECT_BITS-1:0] internal_group;
+  logic [LENGTHS-1:0][GROUP_BITS-1:0] internal_upto;
+
+  assign external_group = read_stride[STRIDE_BITS-1 -: GROUP_SELECT_BITS];
+  assign external_upto = upto_mask(read_stride[OFFSET_BITS-1:0]);
+
+  for (genvar length = 0; length < LENGTHS; length++) begin : g_position
+    logic [STRIDE_BITS-1:0] position;
+
+    assign position = STRIDE_BITS'((1 << length) - 1)
+                      + STRIDE_BITS'(read_stride >> (STRIDE_BITS - length));
+    assign internal_group[length] = position[STRIDE_BITS-1 -: GROUP_SELECT_BITS];
+    assign internal_upto[length] = upto_mask(position[OFFSET_BITS-1:0]);
   end
 
   // node memory
@@ -166,9 +166,10 @@ module pce_trie_level
   logic internal_found;
   logic node_best_valid;
   logic [RESULT_INDEX_BITS-1:0] node_best_index;
-  logic [GROUP_BITS-1:0] external_masked;
+  // A masked group keeps bits 0 to 14 only, because bit 15 never lies below the stride's bit.
+  logic [GROUP_BITS-2:0] external_masked;
   logic [COUNT_BITS-1:0] external_prior;
-  logic [GROUP_BITS-1:0] internal_masked;
+  logic [GROUP_BITS-2:0] internal_masked;
   logic [COUNT_BITS-1:0] internal_prior;
   logic [NODE_INDEX_BITS-1:0] child_base;
   logic [RESULT_INDEX_BITS-1:0] result_base;
@@ -190,9 +191,9 @@ module pce_trie_level
       node_best_index <= read_best_index;
     end
     if (node_read) begin
-      external_masked <= external_bits & external_below;
+      external_masked <= external_bits[GROUP_BITS-2:0] & external_below[GROUP_BITS-2:0];
       external_prior <= external_count[external_group];
-      internal_masked <= internal_below_bits;
+      internal_masked <= internal_below_bits[GROUP_BITS-2:0];
       internal_prior <= internal_group_count;
       child_base <= node_word[NODE_CHILD_BASE +: NODE_INDEX_BITS];
       result_base <= node_word[NODE_RESULT_BASE +: RESULT_INDEX_BITS];

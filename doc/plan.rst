@@ -169,8 +169,8 @@ The read cycle holds only the macro's clock-to-output (218 ps in the kit's view)
 so more than 600 ps of it is spare. The address cycle is the tight one. We estimate a count over a
 whole 64-bit bitmap plus the child base at about 860 ps at SS with LVT, and the level-4 result index
 at about 905 ps, against about 950 ps usable. The per-group running counts cut the count to 16 bits,
-and the mask of the stride value is registered a cycle early from the key pipeline. Placed timing at
-SS decides whether more work has to move into the read cycle.
+and the stride value is registered at the address edge, so the masks that it selects are decoded in
+the spare read cycle. Placed timing at SS decides whether more work has to move into the read cycle.
 
 The SRAM views of the kit are abstract and exist only at the typical corner (0.7 V, 25 C), and their
 figures are used at all corners. The macro timing figures in this document (218 ps clock-to-output,
@@ -240,7 +240,10 @@ Clocks, resets and scan
 Both clock ports enter at the north centre. ``clk`` drops through the middle channel to the spine.
 There, one root clock gate per slice feeds that slice's ``clk`` pin. A root gate is enabled while a
 key or a write is in flight in the slices, while reset is asserted, and from reset release until the
-released reset has passed all register stages down to the slice flip-flops, plus one cycle. No clock
+released reset has passed all register stages down to the slice flip-flops, plus one cycle. The
+enable is registered beside the gate, one stage behind the broadcast register like the column
+register, because the gate is clocked a slice insertion delay (about 310 ps at SS) ahead of the
+spine's flip-flops, and an enable path from the spine would lose that much of its cycle. No clock
 trunk then toggles while the engine is idle, and the first key or write after a reset finds the
 slice already out of reset. Inside a slice, stage registers are gated by their valid bits and a
 macro is enabled only to read or write.
@@ -464,6 +467,12 @@ The top carries about 1.1 W/mm2. Its 144 macros take 432 mW at 3 mW each at full
 take about 90 mW, over 0.46 mm2. The 3 mW per macro is the specification's figure for IR analysis
 and is an estimate, because the SRAM views are abstract, so the 432 mW and the 1.1 W/mm2 are
 estimates too. The cell power will come from the power check on the full-rate testbench run.
+
+The sign-off power check adds a fixed figure to each SRAM instance for IR analysis. On the
+full-rate workload of the slice's first whole sign-off run, the kit's Liberty view gives every SRAM
+1.48 to 1.49 mW (1.35 mW internal, 0.13 mW leakage, almost no switching). We add
+1.52 mW to each SRAM, so that every macro draws 3.0 mW at full rate, 54 mW a slice. The slices then
+count at the top with their own run's power.
 
 The specification allows 2% of static drop per rail, and the drops of the two levels add. We give
 the top 1.5% and the slice 0.5%. A slice is fed over its M6 straps from a grid that lies above all

@@ -7,7 +7,7 @@ pipes of six 100GbE ports, and each pipe has one engine. At minimum frame size a
 Gpps. That leaves about one cycle in nine free even at full line rate, and the engine uses those
 free cycles to write its rule tables.
 
-A key is the 5-tuple with the TCP flags and DSCP field (118 bits) and a 16-bit handle. Exactly 27
+A key is the 5-tuple with the TCP flags and DSCP field (118 bits) and a 16-bit handle. Exactly 28
 cycles later the engine returns the rank and action of the best matching rule, with the handle.
 There is no backpressure, so all stages advance in each cycle and the latency is fixed. The rule
 list is split over eight identical rule slices (``pce_slice``) of 18 SRAM macros each. The slice is
@@ -149,21 +149,25 @@ follow. The table counts rising edges from the one at which the top's input regi
    * - 22, 23
      - slice
      - rank encoder in two levels (the second is the slice verdict register, which drives ``sv_*``)
-   * - 24, 25, 26
+   * - 24, 25, 26, 27
      - top, spine
-     - reducer: column pairs, pairs of pairs, final
-   * - 27
+     - reducer: column pairs, pairs of pairs, both pair nodes carried to the final pick, final
+   * - 28
      - top, east edge
      - output register drives ``verdict_*``
 
-The latency is 27 cycles against the specification's limit of 30. The first plan had 26, with the
+The latency is 28 cycles against the specification's limit of 30. The first plan had 26, with the
 key going straight from the broadcast register at the spine centre to all eight slices. At the
 first top placement that hop was the worst path of the design (-327 ps at SS): the far column's pins
 lie about 450 um from the centre, which does not fit in the 600 ps that the slice leaves outside.
 We spent one of the four spare cycles on a column register under each column of two slices, so
 each long wire now ends at a register in the spine and each slice pin is driven from about 20 um
-away. The column register also splits the 256-bit write bus and the slice reset. Three cycles stay
-spare. The handle and valid bit travel in a delay line along the spine.
+away. The column register also splits the 256-bit write bus and the slice reset. The first top
+placement with four real copies of the column register (synthesis had merged the first ones into
+one) missed by 429 ps in the reducer's final pick, whose two pair nodes stand about 500 um apart
+along the spine. We spent a second spare cycle on a stage that carries both nodes to the final
+pick, so that the long wire and the comparison fall into different cycles. Two cycles stay spare.
+The handle and valid bit travel in a delay line along the spine.
 
 The read cycle holds only the macro's clock-to-output (218 ps in the kit's view) and a short wire,
 so more than 600 ps of it is spare. The address cycle is the tight one. We estimate a count over a
@@ -563,7 +567,7 @@ one.
      - one key per cycle
      - sustained full-rate testbench run
    * - latency
-     - at most 30 cycles (27 planned)
+     - at most 30 cycles (28 planned)
      - testbench
    * - setup and hold
      - no negative slack, SS with 5% OCV, hold also at FF, both modes

@@ -1,8 +1,9 @@
-// Eight-way priority reducer in three register stages along the spine.
+// Eight-way priority reducer in four register stages along the spine.
 // Stage 24 takes the column pairs (0 and 4, 1 and 5, 2 and 6, 3 and 7), stage 25
-// pairs of those, and stage 26 the final pick. Every node carries the slice number
-// and compares hit, then rank, then slice number, because the column pairs do not
-// take the slices in order and equal ranks must go to the lower slice.
+// pairs of those, stage 26 carries both pair nodes to the final pick, and stage 27
+// makes it. Every node carries the slice number and compares hit, then rank, then
+// slice number, because the column pairs do not take the slices in order and equal
+// ranks must go to the lower slice.
 module pce_reducer
   import pce_pkg::*;
 (
@@ -41,12 +42,13 @@ module pce_reducer
   candidate_t [SLICES-1:0] slice_candidate;
   candidate_t [COLUMNS-1:0] column_q;
   candidate_t [1:0] pair_q;
+  candidate_t [1:0] carry_q;
   candidate_t final_pick;
   logic final_hit_q;
   logic [RANK_BITS-1:0] final_rank_q;
   logic [ACTION_BITS-1:0] final_action_q;
-  logic [2:0] valid_q;
-  logic [HANDLE_BITS-1:0] handle_q [3];
+  logic [3:0] valid_q;
+  logic [HANDLE_BITS-1:0] handle_q [4];
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : gen_candidate
     assign slice_candidate[slice] = {slice_hit[slice], slice_priority[slice], SLICE_ID_BITS'(slice),
@@ -58,7 +60,7 @@ module pce_reducer
     if (!rst_n) begin
       valid_q <= '0;
     end else begin
-      valid_q <= {valid_q[1:0], in_valid};
+      valid_q <= {valid_q[2:0], in_valid};
     end
   end
 
@@ -71,6 +73,9 @@ module pce_reducer
     end
     if (valid_q[1]) begin
       handle_q[2] <= handle_q[1];
+    end
+    if (valid_q[2]) begin
+      handle_q[3] <= handle_q[2];
     end
   end
 
@@ -91,21 +96,30 @@ module pce_reducer
     end
   end
 
-  // stage 26: final
-  assign final_pick = best_of(pair_q[0], pair_q[1]);
-
+  // stage 26: both pair nodes carried to the final pick
+  // The west pair's node stands about 500 um from the east one, and that wire and the final
+  // comparison together missed the cycle by 429 ps at placement.
   always_ff @(posedge clk) begin
     if (valid_q[1]) begin
+      carry_q <= pair_q;
+    end
+  end
+
+  // stage 27: final
+  assign final_pick = best_of(carry_q[0], carry_q[1]);
+
+  always_ff @(posedge clk) begin
+    if (valid_q[2]) begin
       final_hit_q <= final_pick.hit;
       final_rank_q <= final_pick.rank;
       final_action_q <= final_pick.action;
     end
   end
 
-  assign out_valid = valid_q[2];
+  assign out_valid = valid_q[3];
   assign out_hit = final_hit_q;
   assign out_priority = final_rank_q;
   assign out_action = final_action_q;
-  assign out_handle = handle_q[2];
+  assign out_handle = handle_q[3];
 
 endmodule

@@ -2,7 +2,7 @@
 module pce_tb;
 
   // interface figures
-  localparam int LATENCY = 27;
+  localparam int LATENCY = 28;
   localparam int LOSS_WINDOW = 30;
   localparam int SLICES = 8;
   localparam int ENTRIES = pce_pkg::ENTRIES_PER_SET;

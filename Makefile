@@ -10,6 +10,7 @@ export FLOW_HOME
 include flow/synth.mk
 include flow/test.mk
 include flow/checks.mk
+include flow/scan_shift.mk flow/flat_timing.mk flow/idle_power.mk
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE
@@ -30,7 +31,7 @@ TOP_SDC = constraints/pce_top_func.sdc constraints/pce_top_common.sdc
 TOP_SETTINGS = CORNERS="slow fast" NETLIST=$(TOP_DIR)/1_synth.v SDC_FILE=$(word 1,$(TOP_SDC)) \
 	MIN_LAYER=M2 MAX_LAYER=M7 MIN_CLOCK_LAYER=M4 PLACE_DENSITY=0.60 CONGESTION_REPORT=0 \
 	BLOCK_LEF=$(SLICE_DIR)/pce_slice.lef BLOCK_LIB_slow=$(SLICE_DIR)/pce_slice_slow.lib \
-	BLOCK_LIB_fast=$(SLICE_DIR)/pce_slice_fast.lib
+	BLOCK_LIB_typical=$(SLICE_DIR)/pce_slice_typical.lib BLOCK_LIB_fast=$(SLICE_DIR)/pce_slice_fast.lib
 
 # Content stamps
 # A stamp holds the hashes of its prerequisites and the settings, and is rewritten only when
@@ -99,7 +100,7 @@ $(SLICE_DIR)/pce_slice_placed.png: $(SLICE_DIR)/stamps/image
 	$(PYTHON_EXE) $(SCRIPTS)/layout_image.py $(SLICE_DIR)/4_place.def $@
 
 $(SLICE_DIR)/stamps/5_cts: $(SLICE_DIR)/4_place.odb $(SLICE_SDC) $(SETUP) $(SCRIPTS)/cts.tcl \
-		$(SCRIPTS)/scan_stitch.tcl FORCE
+		$(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/scan_chains.tcl FORCE
 	$(call stamp,$(SLICE_SETTINGS))
 $(SLICE_DIR)/5_cts.odb: $(SLICE_DIR)/stamps/5_cts
 	$(call openroad_stage,$(SLICE_DIR),5_cts,$(SCRIPTS)/cts.tcl,$(SLICE_SETTINGS))
@@ -111,22 +112,32 @@ $(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/stamps/5_route
 
 SLICE_FINAL = $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v \
 	$(SLICE_DIR)/6_final.spef
-$(SLICE_DIR)/stamps/6_final: $(SLICE_DIR)/5_2_route.odb $(SLICE_SDC) $(SETUP) $(SCRIPTS)/final.tcl FORCE
+$(SLICE_DIR)/stamps/5_3_eco: $(SLICE_DIR)/5_2_route.odb $(SLICE_SDC) $(SETUP) $(SCRIPTS)/eco.tcl FORCE
+	$(call stamp,$(SLICE_SETTINGS))
+$(SLICE_DIR)/5_3_eco.odb: $(SLICE_DIR)/stamps/5_3_eco
+	$(call openroad_stage,$(SLICE_DIR),5_3_eco,$(SCRIPTS)/eco.tcl,$(SLICE_SETTINGS))
+
+$(SLICE_DIR)/stamps/6_final: $(SLICE_DIR)/5_3_eco.odb $(SLICE_SDC) $(SETUP) $(SCRIPTS)/final.tcl FORCE
 	$(call stamp,$(SLICE_SETTINGS))
 $(SLICE_FINAL) &: $(SLICE_DIR)/stamps/6_final
 	$(call openroad_stage,$(SLICE_DIR),6_final,$(SCRIPTS)/final.tcl,$(SLICE_SETTINGS))
 
+# GDS of a level: level directory, design, more LEF and GDS of hardened blocks
+define gds_stage
+	@echo "$(2) 6_gds"
+	@start=$$(date +%s); \
+	if $(PYTHON_EXE) $(SCRIPTS)/gds.py $(1)/6_final.def $(1)/6_final.gds $(2) $(3) \
+		> $(1)/logs/6_gds.log 2>&1; then \
+		echo "6_gds $$(( $$(date +%s) - start )) s" | tee -a $(1)/reports/runtime.txt; \
+	else \
+		tail -20 $(1)/logs/6_gds.log; exit 1; \
+	fi
+endef
+
 $(SLICE_DIR)/stamps/6_gds: $(SLICE_DIR)/6_final.def $(SCRIPTS)/gds.py FORCE
 	$(call stamp,)
 $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/stamps/6_gds
-	@echo "pce_slice 6_gds"
-	@start=$$(date +%s); \
-	if $(PYTHON_EXE) $(SCRIPTS)/gds.py $(SLICE_DIR)/6_final.def $@ pce_slice \
-		> $(SLICE_DIR)/logs/6_gds.log 2>&1; then \
-		echo "6_gds $$(( $$(date +%s) - start )) s" | tee -a $(SLICE_DIR)/reports/runtime.txt; \
-	else \
-		tail -20 $(SLICE_DIR)/logs/6_gds.log; exit 1; \
-	fi
+	$(call gds_stage,$(SLICE_DIR),pce_slice,)
 
 # Top
 $(TOP_DIR)/stamps/2_floorplan: $(TOP_DIR)/1_synth.v $(TOP_SDC) $(SLICE_VIEWS) $(SETUP) \
@@ -152,6 +163,49 @@ $(TOP_DIR)/stamps/4_place: $(TOP_DIR)/4_1_global_place.odb $(TOP_SDC) $(SETUP) \
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/stamps/4_place
 	$(call openroad_stage,$(TOP_DIR),4_place,$(SCRIPTS)/place.tcl,$(TOP_SETTINGS))
 
+$(TOP_DIR)/stamps/5_cts: $(TOP_DIR)/4_place.odb $(TOP_SDC) $(SETUP) $(SCRIPTS)/cts_top.tcl \
+		$(SCRIPTS)/scan_stitch_top.tcl $(SCRIPTS)/scan_chains.tcl FORCE
+	$(call stamp,$(TOP_SETTINGS))
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/stamps/5_cts
+	$(call openroad_stage,$(TOP_DIR),5_cts,$(SCRIPTS)/cts_top.tcl,$(TOP_SETTINGS))
+
+$(TOP_DIR)/stamps/5_route: $(TOP_DIR)/5_cts.odb $(TOP_SDC) $(SETUP) $(SCRIPTS)/route_top.tcl FORCE
+	$(call stamp,$(TOP_SETTINGS))
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/stamps/5_route
+	$(call openroad_stage,$(TOP_DIR),5_route,$(SCRIPTS)/route_top.tcl,$(TOP_SETTINGS))
+
+$(TOP_DIR)/stamps/5_3_eco: $(TOP_DIR)/5_2_route.odb $(TOP_SDC) $(SETUP) $(SCRIPTS)/eco.tcl FORCE
+	$(call stamp,$(TOP_SETTINGS))
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/stamps/5_3_eco
+	$(call openroad_stage,$(TOP_DIR),5_3_eco,$(SCRIPTS)/eco.tcl,$(TOP_SETTINGS))
+
+TOP_FINAL = $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef
+$(TOP_DIR)/stamps/6_final: $(TOP_DIR)/5_3_eco.odb $(TOP_SDC) $(SETUP) $(SCRIPTS)/final.tcl FORCE
+	$(call stamp,$(TOP_SETTINGS))
+$(TOP_FINAL) &: $(TOP_DIR)/stamps/6_final
+	$(call openroad_stage,$(TOP_DIR),6_final,$(SCRIPTS)/final.tcl,$(TOP_SETTINGS))
+
+$(TOP_DIR)/stamps/6_gds: $(TOP_DIR)/6_final.def $(SLICE_DIR)/6_final.gds $(SCRIPTS)/gds.py FORCE
+	$(call stamp,)
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/stamps/6_gds
+	$(call gds_stage,$(TOP_DIR),pce_top,$(SLICE_DIR)/pce_slice.lef $(SLICE_DIR)/6_final.gds)
+
+# Hand-off views of the routed top, one corner a session
+TOP_VIEWS = $(TOP_DIR)/pce_top.lef $(TOP_DIR)/pce_top_slow.lib $(TOP_DIR)/pce_top_typical.lib \
+	$(TOP_DIR)/pce_top_fast.lib
+$(TOP_DIR)/stamps/abstract: $(TOP_FINAL) $(TOP_SDC) $(SETUP) $(SCRIPTS)/abstract_routed.tcl FORCE
+	$(call stamp,$(TOP_SETTINGS))
+$(TOP_VIEWS) &: $(TOP_DIR)/stamps/abstract
+	$(call openroad_stage,$(TOP_DIR),abstract_slow,$(SCRIPTS)/abstract_routed.tcl,$(TOP_SETTINGS) CORNERS=slow)
+	$(call openroad_stage,$(TOP_DIR),abstract_typical,$(SCRIPTS)/abstract_routed.tcl,$(TOP_SETTINGS) CORNERS=typical)
+	$(call openroad_stage,$(TOP_DIR),abstract_fast,$(SCRIPTS)/abstract_routed.tcl,$(TOP_SETTINGS) CORNERS=fast)
+
+# Pictures of the routed levels for the documents
+$(TOP_DIR)/stamps/image: $(TOP_DIR)/6_final.def $(SCRIPTS)/layout_image.py FORCE
+	$(call stamp,)
+$(TOP_DIR)/pce_top_routed.png: $(TOP_DIR)/stamps/image
+	$(PYTHON_EXE) $(SCRIPTS)/layout_image.py $(TOP_DIR)/6_final.def $@ $(SLICE_DIR)/pce_slice.lef
+
 # Floorplan and scan checks
 # Level, database, the stage whose reports are read, settings, and whether cells are legal yet
 define floorplan_check
@@ -162,7 +216,8 @@ endef
 # Stage targets
 .PHONY: slice-floorplan slice-pdn slice-global-place slice-place slice-abstract slice-check \
 	top-floorplan top-pdn top-global-place top-place top-check floorplan pdn place abstract \
-	cts route final slice-cts slice-route slice-final top-cts top-route top-final ci-flow
+	cts route eco final slice-cts slice-route slice-eco slice-final top-cts top-route top-eco \
+	top-final top-abstract ci-flow
 slice-floorplan: $(SLICE_DIR)/2_floorplan.odb
 slice-pdn: $(SLICE_DIR)/3_pdn.odb
 slice-global-place: $(SLICE_DIR)/4_1_global_place.odb
@@ -184,13 +239,32 @@ place: slice-place top-place
 abstract: slice-abstract
 slice-cts: $(SLICE_DIR)/5_cts.odb
 slice-route: $(SLICE_DIR)/5_2_route.odb
+slice-eco: $(SLICE_DIR)/5_3_eco.odb
 slice-final: $(SLICE_FINAL) $(SLICE_DIR)/6_final.gds
+top-cts: $(TOP_DIR)/5_cts.odb
+top-route: $(TOP_DIR)/5_2_route.odb
+top-eco: $(TOP_DIR)/5_3_eco.odb
+top-final: $(TOP_FINAL) $(TOP_DIR)/6_final.gds $(TOP_DIR)/pce_top_routed.png
+top-abstract: $(TOP_VIEWS)
 cts: slice-cts top-cts
 route: slice-route top-route
+eco: slice-eco top-eco
 final: slice-final top-final
-top-cts top-route top-final:
-	@echo "$@: this stage is not in the flow yet"; exit 1
 
 # CI: synthesis and the slice through global placement, then the checks on its reports
 ci-flow: $(SLICE_DIR)/4_1_global_place.odb synth-slice
 	$(call floorplan_check,pce_slice,$<,$(SLICE_DIR)/reports/4_1_global_place,$(SLICE_SETTINGS))
+
+# Sign-off
+# Both levels to GDS and their views, the command on each level, then the project's own checks.
+# Every part runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_DIR = $(BUILD_DIR)/signoff
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory slice-final slice-abstract top-final top-abstract || status=1; \
+	signoff run signoff/pce_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/pce_slice || status=1; \
+	signoff run signoff/pce_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/pce_top || status=1; \
+	$(MAKE) --no-print-directory -k checks check-scan-shift flat-timing idle-power || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: some part failed, see above"; fi; \
+	exit $$status

@@ -8,15 +8,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # boundary drive and load
 # Each input is driven by a buffer of the top's spine or clock tree, and each output sees a short
-# route to a spine register.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_load 10 [all_outputs]
-
-# The flow sets ::timing_views while it writes the slice's timing views, since write_timing_model
-# would count the clock driver into every arc.
+# route to a spine register. The flow sets ::timing_views while it writes the slice's timing
+# views, since write_timing_model would count the drivers into every arc.
 if {![info exists ::timing_views] || !$::timing_views} {
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
+set_load 10 [all_outputs]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

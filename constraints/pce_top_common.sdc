@@ -7,15 +7,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # boundary drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The flow sets ::timing_views while it writes the block's timing views, since write_timing_model
+# would count the drivers into every arc.
+if {![info exists ::timing_views] || !$::timing_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [get_ports verdict_*]
 set_load 10 [get_ports {reg_ack reg_rdata* scan_out*}]
-
-# The flow sets ::timing_views while it writes the block's timing views, since write_timing_model
-# would count the clock drivers into every arc.
-if {![info exists ::timing_views] || !$::timing_views} {
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk reg_clk}]
-}
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -2,10 +2,17 @@
 include = "signoff/pce_slice.limits.toml"
 design = "designs/pce_slice.json"
 
+# build folder of the slice's flow (-D slice_dir=... for another build)
+[vars]
+slice_dir = "build/pce_slice"
+power_run = "test=workload"
+power_from = "workload_start_ns"
+power_to = "workload_end_ns"
+
 [files]
-synth = "build/pce_slice/1_synth.v"
-odb = "build/pce_slice/6_final.odb"
-gds = "build/pce_slice/6_final.gds"
+synth = "$slice_dir/1_synth.v"
+odb = "$slice_dir/6_final.odb"
+gds = "$slice_dir/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -68,3 +75,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the clock gates' test enable are added by the flow after synthesis"
+
+# Power on the workload's full-rate window (-D power_run=test=idle with the idle window for the idle
+# figure). Each SRAM's Liberty view gives 1.48 mW there, so 1.52 mW is added to bring every macro
+# to the plan's 3 mW at full rate for IR.
+[power]
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
+macro_mw.fakeram7_64x256 = 1.52
+macro_mw.fakeram_256x64 = 1.52
+macro_mw.fakeram7_256x32 = 1.52

@@ -1,11 +1,20 @@
 # Verwood-PCE top level: sign-off configuration
-include = "signoff/pce_top.limits.toml"
+include = ["signoff/pce_top.limits.toml", "signoff/pce_top.bumps.toml"]
 design = "designs/pce_top.json"
 
+# build folders of the top's and the slice's flows (-D top_dir=... for another build)
+[vars]
+top_dir = "build/pce_top"
+slice_dir = "build/pce_slice"
+slice_views = "build/pce_slice"
+power_run = "test=workload"
+power_from = "workload_start_ns"
+power_to = "workload_end_ns"
+
 [files]
-synth = "build/pce_top/1_synth.v"
-odb = "build/pce_top/6_final.odb"
-gds = "build/pce_top/6_final.gds"
+synth = "$top_dir/1_synth.v"
+odb = "$top_dir/6_final.odb"
+gds = "$top_dir/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -16,13 +25,11 @@ name = "shift"
 sdc = ["constraints/pce_top_shift.sdc"]
 
 # hardened rule slice, views written by the slice's flow (-D slice_views=... for other views)
-[vars]
-slice_views = "build/pce_slice"
 
 [[macro]]
 name = "pce_slice"
 lef = "$slice_views/pce_slice.lef"
-gds = "build/pce_slice/6_final.gds"
+gds = "$slice_dir/6_final.gds"
 lib = { slow = "$slice_views/pce_slice_slow.lib", typical = "$slice_views/pce_slice_typical.lib", fast = "$slice_views/pce_slice_fast.lib" }
 
 # SRAMs inside the slices
@@ -78,3 +85,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan flops, its two chains and the inferred clock gates' test enable are added by the flow after synthesis"
+
+# Power on the workload's full-rate window (-D power_run=test=idle with the idle window for the idle
+# figure). The slices count with their own run's power.
+[power]
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"

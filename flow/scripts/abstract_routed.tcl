@@ -1,4 +1,4 @@
-# Views of the routed slice for one corner, from its extracted parasitics
+# Views of a routed level for one corner, from its extracted parasitics
 # Each corner runs in a session of its own, as for the placed views.
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
@@ -11,9 +11,10 @@ read_sdc $::env(SDC_FILE)
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
-write_timing_model -library_name pce_slice_$corner -cell_name pce_slice \
-  $::env(LEVEL_DIR)/pce_slice_$corner.lib
+set design [[ord::get_db_block] getName]
+write_timing_model -library_name ${design}_$corner -cell_name $design \
+  $::env(LEVEL_DIR)/${design}_$corner.lib
 
 if {$corner eq "typical"} {
-  write_abstract_lef -bloat_occupied_layers $::env(LEVEL_DIR)/pce_slice.lef
+  write_abstract_lef -bloat_occupied_layers $::env(LEVEL_DIR)/$design.lef
 }

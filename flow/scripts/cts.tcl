@@ -22,7 +22,7 @@ set report $::env(REPORT_DIR)/5_cts
 
 # Scan enable and chain wires
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 
 # SRAM clock pins off the tree
@@ -40,8 +40,11 @@ foreach inst [$block getInsts] {
 
 # Clock tree
 set clock_buffer BUFx12f_ASAP7_75t_L
+# Clusters of at most 20 um keep the leaf nets short: the stock 50 um left a leaf of 12 sinks over
+# 65 um, whose far pins saw 146 ps of clock slew at TT against 60.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_max_diameter 20 -sink_clustering_size 12 \
+  -repair_clock_nets
 
 # Gate tree leaves: nets of the ungated tree that clock the clock gates
 proc gate_leaves {net} {
@@ -193,7 +196,7 @@ read_constraints
 # Timing repair at both corners
 estimate_parasitics -placement
 report_clock_skew -setup -digits 1 > $report.skew_before_repair.rpt
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 set before_hold [llength [$block getInsts]]
 repair_timing -setup -setup_margin 0 -max_passes 10
 repair_timing -hold -hold_margin 8

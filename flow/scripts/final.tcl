@@ -1,7 +1,7 @@
 # Final database, netlist and timing on extracted parasitics
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
-read_db $::env(LEVEL_DIR)/5_2_route.odb
+read_db $::env(LEVEL_DIR)/5_3_eco.odb
 set report $::env(REPORT_DIR)/6_final
 
 # Fill
@@ -50,17 +50,13 @@ tee -quiet -append -file $report.summary.rpt {report_worst_slack -min -digits 1}
 tee -quiet -append -file $report.summary.rpt {report_tns -min -digits 1}
 tee -quiet -append -file $report.summary.rpt {report_design_area}
 
-# Router markers
-set markers 0
-if {[file exists $::env(REPORT_DIR)/5_route.drc.rpt]} {
-  set drc [open $::env(REPORT_DIR)/5_route.drc.rpt]
-  while {[gets $drc line] >= 0} {
-    if {[regexp {^violation type: } $line]} {
-      incr markers
-    }
-  }
-  close $drc
+# Router markers left by the last detailed route
+set markers [open $::env(REPORT_DIR)/5_3_eco.markers.rpt]
+set line [gets $markers]
+close $markers
+if {![regexp {^router markers \d+$} $line]} {
+  error "final: unreadable marker count '$line'"
 }
 set summary [open $report.summary.rpt a]
-puts $summary "router markers $markers"
+puts $summary $line
 close $summary

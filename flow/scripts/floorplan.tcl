@@ -62,20 +62,36 @@ if {[llength $rule_sets] < 3 || [llength $rule_sets] > 5} {
 # Macro columns
 # Fakeram pins sit on the left edge (M4), so R0 faces west and MY faces east. Every macro
 # y is a multiple of 0.048 to keep its pins on the M4 tracks. The tries and the rule sets
-# are flush with the north edge of the core and leave a band of at least 22 um along the
+# are flush with the north edge of the core and leave a band of at least 20 um along the
 # south edge for the boundary registers and the write holder.
 set trie_width 33.25
 set trie_height 46.8
 set level0_width 16.72
 set result_width 8.36
 set short_height 42.0
+
+# Stacked macros stand 0.48 um apart (ten M4 tracks). Abutted, each macro's lowest M4 pin lay
+# within spacing of the obstruction of the one below, and the router left a marker at every joint.
+set stack_gap 0.48
+set stack_pitch [expr {$trie_height + $stack_gap}]
 set trie_channel 32.0
 proc on_m4 {y} {
   return [expr {floor($y / 0.048 + 1e-6) * 0.048}]
 }
+
+# Every macro x is a multiple of 0.108 um, on both the site grid and the M3 tracks. An east
+# column at the core's edge minus its width came off that grid, and the router then left M4
+# spacing markers at the pins of every destination trie macro.
+proc place_on_grid {name x y orientation {direction down}} {
+  set steps [expr {$x / 0.108}]
+  set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  set x [expr {$steps * 0.108}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  return $x
+}
 set core_east [expr {$core_x + $core_width}]
 set core_north [expr {$core_y + $core_height}]
-set trie_base [on_m4 [expr {$core_north - 4 * $trie_height}]]
+set trie_base [on_m4 [expr {$core_north - 4 * $stack_pitch + $stack_gap}]]
 set centre_left [expr {$core_x + $trie_width + $trie_channel}]
 set centre_right [expr {$core_east - 2 * $trie_width - $trie_channel}]
 set central_channel [expr {$centre_right - $centre_left - $trie_width}]
@@ -83,10 +99,9 @@ set central_channel [expr {$centre_right - $centre_left - $trie_width}]
 # Tries, level 1 at the south
 set y $trie_base
 foreach source $source_trie destination $destination_trie {
-  place_macro -macro_name $source -location [list $core_x $y] -orientation MY
-  place_macro -macro_name $destination -location [list [expr {$core_east - $trie_width}] $y] \
-    -orientation R0
-  set y [expr {$y + $trie_height}]
+  place_on_grid $source $core_x $y MY
+  place_on_grid $destination [expr {$core_east - $trie_width}] $y R0
+  set y [expr {$y + $stack_pitch}]
 }
 
 # Rule sets, pins facing the central channel
@@ -94,32 +109,28 @@ foreach source $source_trie destination $destination_trie {
 set west_count [expr {([llength $rule_sets] + 1) / 2}]
 foreach {macros x orientation} [list [lrange $rule_sets 0 $west_count-1] $centre_left MY \
     [lrange $rule_sets $west_count end] $centre_right R0] {
-  set y [on_m4 [expr {$core_north - [llength $macros] * $trie_height}]]
+  set y [on_m4 [expr {$core_north - [llength $macros] * $stack_pitch + $stack_gap}]]
   foreach macro $macros {
-    place_macro -macro_name $macro -location [list $x $y] -orientation $orientation
-    set y [expr {$y + $trie_height}]
+    place_on_grid $macro $x $y $orientation
+    set y [expr {$y + $stack_pitch}]
   }
 }
 
 # Level 0 and result tables side by side under the rule sets
 # Level 0 faces its trie channel. The result table, whose identifier goes to the
 # cross-product logic, backs onto it and faces the central channel.
-set table_y [expr {[on_m4 [expr {$core_north - $west_count * $trie_height}]] - $short_height}]
+set table_y [expr {[on_m4 [expr {$core_north - $west_count * $stack_pitch + $stack_gap}]] \
+  - $stack_gap - $short_height}]
 set centre_right_east [expr {$centre_right + $trie_width}]
-place_macro -macro_name $source_level0 -location [list $centre_left $table_y] -orientation R0
-place_macro -macro_name $source_result \
-  -location [list [expr {$centre_left + $level0_width}] $table_y] -orientation MY
-place_macro -macro_name $destination_level0 \
-  -location [list [expr {$centre_right_east - $level0_width}] $table_y] -orientation MY
-place_macro -macro_name $destination_result \
-  -location [list [expr {$centre_right_east - $level0_width - $result_width}] $table_y] \
-  -orientation R0
+set x [place_on_grid $source_level0 $centre_left $table_y R0]
+place_on_grid $source_result [expr {$x + $level0_width}] $table_y MY up
+set x [place_on_grid $destination_level0 [expr {$centre_right_east - $level0_width}] $table_y MY]
+place_on_grid $destination_result [expr {$x - $result_width}] $table_y R0
 
 # Cross-product table in the middle of the central channel between them, pins facing west
 set tables_width [expr {$level0_width + $result_width}]
-set cross_x [expr {round(($centre_left + $centre_right_east - $level0_width) / 2 / $site_width) \
-  * $site_width}]
-place_macro -macro_name $cross_product -location [list $cross_x $table_y] -orientation R0
+set cross_x [expr {($centre_left + $centre_right_east - $level0_width) / 2}]
+place_on_grid $cross_product $cross_x $table_y R0
 set table_channel [expr {$centre_right_east - $centre_left - 2 * $tables_width}]
 
 foreach inst [$block getInsts] {
@@ -143,14 +154,37 @@ set pin_groups {
   transport {lk_src_port lk_dst_port lk_protocol lk_tcp_flags lk_dscp}
   destination_address {lk_dst_addr}
 }
+# Pins take M3 tracks spread evenly over their range, leaving out the tracks within 0.25 um of
+# an M5 strap pair. The grid's M2-M5 via stacks stand there on the first row's rail, and their
+# M3 pads broke spacing to the pins (17 router markers in the first route).
+proc clear_of_straps {x} {
+  set pitch [dict get $::m5_strap pitch]
+  set low [expr {[dict get $::m5_strap offset] - 0.25}]
+  set high [expr {[dict get $::m5_strap offset] + 2 * [dict get $::m5_strap width] \
+    + [dict get $::m5_strap spacing] + 0.25}]
+  set phase [expr {fmod($x - $::core_x, $pitch)}]
+  return [expr {$phase < $low || $phase > $high}]
+}
 proc place_pin_row {terms low high} {
-  set step [expr {($high - $low) / [llength $terms]}]
-  set x [expr {$low + $step / 2}]
+  set tracks {}
+  set first [expr {int(ceil(($low - $::pin_offset) / $::pin_track))}]
+  set last [expr {int(floor(($high - $::pin_offset) / $::pin_track))}]
+  for {set index $first} {$index <= $last} {incr index} {
+    set x [expr {$::pin_offset + $index * $::pin_track}]
+    if {[clear_of_straps $x]} {
+      lappend tracks $x
+    }
+  }
+  set count [llength $terms]
+  if {[llength $tracks] < $count} {
+    error "floorplan: [llength $tracks] free M3 tracks for $count pins"
+  }
+  set position 0
   foreach term $terms {
-    set on_track [expr {$::pin_offset + round(($x - $::pin_offset) / $::pin_track) * $::pin_track}]
-    place_pin -pin_name $term -layer $::pin_layer -location [list $on_track 0] \
+    set x [lindex $tracks [expr {int(($position + 0.5) * [llength $tracks] / $count)}]]
+    place_pin -pin_name $term -layer $::pin_layer -location [list $x 0] \
       -pin_size {0.018 0.216} -force_to_die_boundary
-    set x [expr {$x + $step}]
+    incr position
   }
 }
 set margin 2.0

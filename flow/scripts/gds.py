@@ -6,6 +6,8 @@ import sys
 import klayout.db as db
 
 def_file, gds_file, design = sys.argv[1], sys.argv[2], sys.argv[3]
+block_lefs = [os.path.abspath(name) for name in sys.argv[4:] if name.endswith(".lef")]
+block_gds = [os.path.abspath(name) for name in sys.argv[4:] if name.endswith(".gds")]
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7/"
 sram_masters = ("fakeram7_64x256", "fakeram_256x64", "fakeram7_256x32")
 
@@ -17,7 +19,8 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = (
     [platform + "lef/asap7_tech_1x_201209.lef"]
     + [platform + "lef/asap7sc7p5t_28_%s_1x_220121a.lef" % vt for vt in ("R", "L", "SL")]
-    + [platform + "lef/%s.lef" % macro for macro in sram_masters])
+    + [platform + "lef/%s.lef" % macro for macro in sram_masters]
+    + block_lefs)
 
 layout = db.Layout()
 layout.read(def_file, options)
@@ -26,11 +29,18 @@ if top is None:
     sys.exit("gds: no cell %s in %s" % (design, def_file))
 
 # Cells as instances: the LEF views are emptied and filled from the cells' GDS. Vias stay.
+# A hardened block's GDS brings via cells of its own DEF, which may share a name and not a
+# shape with ours, so ours take the design's name first. Its standard cells only add shapes
+# that are already there.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+    if cell.name.startswith("VIA_") and block_gds:
+        cell.name = design + "_" + cell.name
 for vt in ("R", "L", "SL"):
     layout.read(platform + "gds/asap7sc7p5t_28_%s_220121a.gds" % vt)
+for name in block_gds:
+    layout.read(name)
 
 streamed = db.Layout()
 streamed.dbu = layout.dbu
@@ -45,7 +55,7 @@ for cell in streamed.each_cell():
     if cell.name != design and cell.parent_cells() == 0:
         print("gds: orphan cell %s" % cell.name)
         errors += 1
-vias = sum(1 for cell in streamed.each_cell() if cell.name.startswith("VIA_"))
+vias = sum(1 for cell in streamed.each_cell() if "VIA_" in cell.name)
 if vias == 0:
     print("gds: no via cells, so the DEF lost its vias")
     errors += 1

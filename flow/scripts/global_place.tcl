@@ -96,9 +96,43 @@ foreach bterm [$block getBTerms] {
 }
 puts "port registers moved to their pins: $moved cells"
 
+# Input buffers
+# An input that reaches logic other than a register's data pin gets a buffer at its pin, so the
+# port sees one known load. The clocks, whose trees start at the pin, and scan_en are left out.
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"
+      || [$bterm getName] in {clk reg_clk scan_en}} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [[$iterm getMTerm] getName] ne "D"} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    set pin [$bterm getBBox]
+    set x [clamp [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {[$core xMin] + $margin}] \
+      [expr {[$core xMax] - 2 * $margin}]]
+    set y [clamp [expr {([$pin yMin] + [$pin yMax]) / 2}] [expr {[$core yMin] + $margin}] \
+      [expr {[$core yMax] - 2 * $margin}]]
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name input_buffer_$buffered
+    incr buffered
+  }
+}
+puts "input buffers: $buffered"
+
 # Constant ties near their loads
-repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_R/L
-repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_R/H
+# Synthesis maps ties in LVT. A tie left whole drove 88 flops across the slice at 495 ps of slew.
+foreach vt {R L SL} {
+  repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_$vt/L
+  repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_$vt/H
+}
 
 # Scan ties by location, one tie cell for each 10 um square
 set tie_master [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R]

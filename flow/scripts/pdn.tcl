@@ -17,7 +17,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M5 M6}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width [dict get $m5_strap width] \
+  -spacing [dict get $m5_strap spacing] -pitch [dict get $m5_strap pitch] \
+  -offset [dict get $m5_strap offset]
 set m6_width 0.288
 set m6_pitch 5.94
 set core_y [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]

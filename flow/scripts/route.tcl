@@ -23,7 +23,7 @@ global_route -congestion_iterations 50 -congestion_report_file $report.congestio
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0 -max_passes 10
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -6,6 +6,10 @@ source $platform/liberty_suppressions.tcl
 
 set sram_masters {fakeram7_64x256 fakeram_256x64 fakeram7_256x32}
 
+# M5 straps of both levels' standard-cell grid, offset from the core's west edge
+# The slice's floorplan keeps its M3 pins clear of the via stacks under them.
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+
 # Technology, cells and memories, for the stages that start from a netlist
 proc read_lefs {} {
   read_lef $::platform/lef/asap7_tech_1x_201209.lef

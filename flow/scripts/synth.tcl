@@ -49,7 +49,13 @@ read_slang {*}$slang_args --top $top {*}$rtl_files
 hierarchy -check -top $top
 
 # generic synthesis, flat
-synth -top $top -flatten -run :fine
+# The column registers are copies of one another on purpose, one under each column of slices, and
+# would otherwise be merged into one set that drives all eight slices across the spine.
+synth -top $top -flatten -run :coarse
+yosys proc
+yosys flatten
+yosys setattr -set keep 1 w:*u_column_register.* %ci1 {t:$*dff*} %i
+synth -top $top -flatten -run coarse:fine
 opt -fast -full
 memory_map
 opt -full

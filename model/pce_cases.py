@@ -14,10 +14,15 @@ GENERATOR = "model/pce_cases.py"
 WRITE_DIGITS = 74
 KEY_DIGITS = 38
 
-# deep cases: prefixes a slice, and the share drawn of each relative length at levels 3 and 4
-DEEP_PREFIXES = 60
+# deep cases: prefixes of lengths 9 to 32 a slice, and the share drawn of each relative length at levels 3 and 4
+DEEP_PREFIXES = 54
 DEEP_LEVEL3 = (1.0, 0.75, 0.6, 0.5, 0.35, 0.25)
 DEEP_LEVEL4 = (0.5, 0.5, 0.5, 0.4, 0.3, 0.15)
+
+# deep cases: one prefix of each length 0 to 8 a slice, on the way to row SHORT_ROW + slice, whose
+# rules take protocol SHORT_PROTOCOL + slice only
+SHORT_ROW = 248
+SHORT_PROTOCOL = 150
 
 
 # generated rule lists
@@ -122,7 +127,7 @@ def _internal_prefix(path, path_length, bit):
 
 def _deep_slice(generator, row):
     """Prefixes of one slice's field under its own level-0 row, each mapped to
-    whether it must stay, and the paths of its level-3 and level-4 nodes. A few
+    whether it must stay, and the paths of its nodes at levels 1 to 4. A few
     level-1 prefixes and a sparse level-2 node lead to a dense level-3 node, and
     another path leads to a level-4 node with /32 hosts at about a third of the
     strides. The bits kept sit at relative length 0, at 16g - 1 and 16g, and at
@@ -148,23 +153,39 @@ def _deep_slice(generator, row):
         keep = stride % 16 in (0, 9, 15)
         if keep or generator.random() < 0.25:
             chosen[model.Prefix(level4 << 6 | stride, 32)] = keep
+    _carve(generator, chosen, row, 8, {first_stride, second_stride})
+    _carve(generator, chosen, level2, 14, {level3 & 0x3F})
     _carve(generator, chosen, level3, 20)
     _carve(generator, chosen, level4, 26)
-    return chosen, ((level3, 20), (level4, 26))
+    return chosen, ((row, 8), (level2, 14), (level3, 20), (level4, 26))
 
 
-def _carve(generator, chosen, path, path_length):
-    """Keeps, for every relative length, one stride of the node whose longest
-    match is the prefix of that length, so that each length has a class. The
-    six strides differ within the longer length's bits, so that clearing the
-    longer prefixes of one stride never clears the kept prefix of another."""
+def _carve(generator, chosen, path, path_length, children=()):
+    """Keeps, for every relative length of the node, one stride whose longest
+    match is the prefix of that length. The strides avoid the node's children,
+    and each kept prefix covers no stride kept for a shorter length, so that
+    clearing the longer prefixes of one stride never clears another's. Kept
+    prefixes of relative length 4 and 5, and of length 1 in a level-1 node
+    (which has no relative length 0), also keep the prefix one below them in
+    the same 16-bit group of the internal bitmap, so that every length takes a
+    count within its group."""
+    shortest = 1 if path_length == 8 else 0
     strides = {}
-    while len(strides) < 6:
-        strides = {}
-        for relative in range(6):
-            stride = generator.randrange(64)
-            if all((stride ^ other) >> (6 - max(relative, length)) for length, other in strides.items()):
-                strides[relative] = stride
+    for relative in range(shortest, 6):
+        shift = 6 - relative
+
+        def fits(stride):
+            value = stride >> shift
+            bit = (1 << relative) - 1 + value
+            taken = {other >> shift for other in strides.values()}
+            if stride in children or value in taken:
+                return False
+            if relative >= 4 or relative == shortest == 1:
+                return value > 0 and bit & 15 != 0 and value - 1 not in taken
+            return True
+
+        strides[relative] = generator.choice([stride for stride in range(64) if fits(stride)])
+
     for relative, stride in strides.items():
         for length in range(relative, 7):
             bits = stride >> (6 - length)
@@ -173,32 +194,75 @@ def _carve(generator, chosen, path, path_length):
                 chosen[prefix] = True
             elif path_length + length <= 32:
                 chosen.pop(prefix, None)
+    for relative, stride in strides.items():
+        if relative >= 4 or relative == shortest == 1:
+            bits = (stride >> (6 - relative)) - 1
+            chosen[model.Prefix((path << relative | bits) << (32 - path_length - relative),
+                                path_length + relative)] = True
 
 
 def _nesting(prefixes):
     return max(sum(other.covers(prefix) for other in prefixes) for prefix in prefixes)
 
 
+def _node_bit(prefix, path_length):
+    relative = prefix.length - path_length
+    return (1 << relative) - 1 + (prefix.value >> (32 - prefix.length) & ((1 << relative) - 1))
+
+
+def _counted_in_group(prefix, prefixes):
+    """Whether another prefix sits below this one in its 16-bit group of the
+    node's internal bitmap, or for a /32 of the level-4 external bitmap, so that
+    a wrong count within the group changes its result index. Prefixes of level
+    0 and of relative length 0 have no such neighbour and pass."""
+    if prefix.length <= 8:
+        return True
+    if prefix.length == 32:
+        stride = prefix.value & 0x3F
+        return any(other.length == 32 and other.value >> 6 == prefix.value >> 6
+                   and (other.value & 0x3F) >> 4 == stride >> 4 and other.value & 0x3F < stride
+                   for other in prefixes)
+    path_length = 8 + 6 * ((prefix.length - 8) // 6)
+    path = prefix.value >> (32 - path_length)
+    bit = _node_bit(prefix, path_length)
+    if bit == 0:
+        return True
+    for other in prefixes:
+        if max(9, path_length) <= other.length <= path_length + 5 and other.value >> (32 - path_length) == path:
+            below = _node_bit(other, path_length)
+            if below < bit and below >> 4 == bit >> 4:
+                return True
+    return False
+
+
 def _deep_covered(prefixes, nodes):
-    """Whether each node has a class of every relative length and one in every
-    group of its internal bitmap."""
+    """Whether each node has a class of every relative length, each counted
+    within its group, and the nodes of levels 3 and 4 a class in every group of
+    their internal bitmaps."""
     reachable = model.FieldClasses(prefixes).reachable_prefixes()
     for path, path_length in nodes:
-        bits = set()
-        for prefix in reachable:
-            relative = prefix.length - path_length
-            if 0 <= relative <= 5 and prefix.value >> (32 - path_length) == path:
-                bits.add((1 << relative) - 1 + (prefix.value >> (32 - prefix.length) & ((1 << relative) - 1)))
-        lengths = {(bit + 1).bit_length() - 1 for bit in bits}
-        if lengths != set(range(6)) or {bit >> 4 for bit in bits} != set(range(4)):
+        members = [prefix for prefix in reachable
+                   if max(9, path_length) <= prefix.length <= path_length + 5
+                   and prefix.value >> (32 - path_length) == path]
+        lengths = {prefix.length - path_length for prefix in members if _counted_in_group(prefix, prefixes)}
+        if lengths != set(range(1 if path_length == 8 else 0, 6)):
+            return False
+        groups = {_node_bit(prefix, path_length) >> 4 for prefix in members}
+        if path_length >= 20 and groups != set(range(4)):
             return False
     return True
 
 
-def _deep_part(generator, row):
-    """Draws the slice's prefixes until DEEP_PREFIXES of them nest no deeper
-    than a set holds and still cover every relative length and group of both
-    nodes. The slice then needs at most DEEP_PREFIXES + 1 sets."""
+def _short_prefixes(slice_number):
+    row = SHORT_ROW + slice_number
+    return [model.Prefix(row >> (8 - length) << (32 - length), length) for length in range(9)]
+
+
+def _deep_part(generator, row, short):
+    """Draws the slice's prefixes until DEEP_PREFIXES of them nest, with the
+    short prefixes, no deeper than a set holds and still cover every relative
+    length of every node and every group of the level-3 and level-4 nodes. The
+    slice then needs at most DEEP_PREFIXES + 10 sets, set 0 included."""
     for _ in range(200):
         chosen, nodes = _deep_slice(generator, row)
         prefixes = sorted(chosen)
@@ -206,7 +270,7 @@ def _deep_part(generator, row):
         while len(prefixes) > DEEP_PREFIXES and optional:
             victim = optional.pop(generator.randrange(len(optional)))
             prefixes.remove(victim)
-        if (len(prefixes) == DEEP_PREFIXES and _nesting(prefixes) <= model.ENTRIES_PER_SET
+        if (len(prefixes) == DEEP_PREFIXES and _nesting(prefixes + short) <= model.ENTRIES_PER_SET
                 and _deep_covered(prefixes, nodes)):
             return prefixes
     raise AssertionError(f"no deep prefix set for row {row} within 200 draws")
@@ -214,21 +278,32 @@ def _deep_part(generator, row):
 
 def deep_rules(field, seed):
     """Each slice holds its own DEEP_PREFIXES prefixes of lengths 9 to 32 in one
-    field under level-0 row 40 + slice. The other field is 0.0.0.0/0 and the
-    transport fields are wildcards, so the field's wildcard set decides, and
-    every class of addresses needs its own set. A longer prefix gets a lower
-    rank, so the action names the longest prefix that matched. The rows keep
-    the slices apart, so the slice's own verdict is the one given."""
+    field under level-0 row 40 + slice, and one prefix of each length 0 to 8.
+    The other field is 0.0.0.0/0 and the transport fields are wildcards, so the
+    field's wildcard set decides, and every class of addresses needs its own
+    set. A longer prefix gets a lower rank, so the action names the longest
+    prefix that matched. The rows keep the slices apart, and the rules of the
+    short prefixes, which cover other slices' rows, take a protocol of their
+    slice's own, so the slice's own verdict is the one given."""
     generator = random.Random(seed)
-    parts = [_deep_part(generator, 40 + slice_number) for slice_number in range(model.SLICES)]
+    shorts = [_short_prefixes(slice_number) for slice_number in range(model.SLICES)]
+    parts = [_deep_part(generator, 40 + slice_number, shorts[slice_number])
+             for slice_number in range(model.SLICES)]
     lines = [f"# generated by {GENERATOR} (deep_{field}, seed {seed})",
-             f"# {field} prefixes of lengths 9 to 32 under row 40 + slice, rule 8k + j in slice j"]
+             f"# {field} prefixes of lengths 9 to 32 under row 40 + slice, rule 8k + j in slice j",
+             f"# then lengths 0 to 8 towards row {SHORT_ROW} + slice, protocol {SHORT_PROTOCOL} + slice"]
+
+    def line(prefix, slice_number, protocol, position):
+        pair = f"{prefix} 0.0.0.0/0" if field == "source" else f"0.0.0.0/0 {prefix}"
+        return (f"{pair} 0-65535 0-65535 {protocol} * 0x00/0x00 {3000 - 80 * prefix.length} "
+                f"0x{slice_number << 12 | position:04x}")
+
     for position in range(DEEP_PREFIXES):
         for slice_number, prefixes in enumerate(parts):
-            prefix = prefixes[position]
-            pair = f"{prefix} 0.0.0.0/0" if field == "source" else f"0.0.0.0/0 {prefix}"
-            lines.append(f"{pair} 0-65535 0-65535 * * 0x00/0x00 {3000 - 80 * prefix.length} "
-                         f"0x{slice_number << 12 | position:04x}")
+            lines.append(line(prefixes[position], slice_number, "*", position))
+    for length in range(9):
+        for slice_number, short in enumerate(shorts):
+            lines.append(line(short[length], slice_number, SHORT_PROTOCOL + slice_number, DEEP_PREFIXES + length))
     return "\n".join(lines) + "\n"
 
 
@@ -348,27 +423,56 @@ def ties_keys(rules):
 
 def deep_keys(rules, field, seed):
     """Both ends and one inner address of up to four gaps of every class of the
-    field in each slice, and both ends of the gaps with no prefix that touch the
-    slice's row. The other address is random."""
+    field in each slice, and of every gap of 0.0.0.0/0. A key takes the
+    protocol of its slice's short prefixes, and each address of 0.0.0.0/0 also
+    gets a key of another protocol, which no short prefix's rule matches. The
+    other address is random."""
     generator = random.Random(seed)
     addresses = []
-    for part in model.slice_rules(rules):
+    for slice_number, part in enumerate(model.slice_rules(rules)):
         classes = model.FieldClasses([getattr(rule, field) for rule in part])
-        rows = {getattr(rule, field).value >> 24 for rule in part}
         for owner, gaps in classes.regions.items():
-            if owner is None:
-                gaps = [(start, end) for start, end in gaps if start >> 24 in rows or (end - 1) >> 24 in rows]
-            elif len(gaps) > 4:
+            whole = owner is None or owner.length == 0
+            if not whole and len(gaps) > 4:
                 gaps = generator.sample(gaps, 4)
             for start, end in gaps:
-                addresses += sorted({start, end - 1, generator.randrange(start, end)})
+                for address in sorted({start, end - 1, generator.randrange(start, end)}):
+                    addresses.append((address, SHORT_PROTOCOL + slice_number))
+                    if whole:
+                        addresses.append((address, generator.choice([6, 17, 1])))
     keys = []
-    for address in addresses:
+    for address, protocol in addresses:
         other = generator.getrandbits(32)
         source, destination = (address, other) if field == "source" else (other, address)
         keys.append(Key(source, destination, generator.randrange(65536), generator.randrange(65536),
-                        generator.choice([6, 17, 1]), generator.getrandbits(8), generator.randrange(64)))
+                        protocol, generator.getrandbits(8), generator.randrange(64)))
     return _unique(keys)
+
+
+def decided_lengths(rules, keys, field):
+    """(slice, length) pairs for which some key's longest match in the slice's
+    field has that length and decides the verdict: without the slice's rules on
+    that prefix, another verdict would be given. Below level 0 the prefix must
+    also be counted within its group (_counted_in_group)."""
+    prefixes = [sorted({getattr(rule, field) for rule in part}) for part in model.slice_rules(rules)]
+    found = set()
+    for key in keys:
+        verdict, tied = model.linear_lookup(rules, key)
+        if not verdict.hit:
+            continue
+        winner = min(tied, key=lambda rule: (rule.slice, rule.index))
+        number = winner.slice
+        address = getattr(key, field)
+        longest = max((prefix for prefix in prefixes[number] if prefix.covers_address(address)),
+                      key=lambda prefix: prefix.length)
+        if (number, longest.length) in found or getattr(winner, field) != longest:
+            continue
+        if not _counted_in_group(longest, prefixes[number]):
+            continue
+        others = [rule for rule in rules if rule.slice != number or getattr(rule, field) != longest]
+        if model.linear_lookup(others, key)[0] != verdict:
+            found.add((number, longest.length))
+    return found
 
 
 # hex files
@@ -469,7 +573,13 @@ def generate(cases, entries_per_set=model.ENTRIES_PER_SET):
     outputs.update(plain_case("prefixes", prefixes, prefixes_keys(prefixes), entries_per_set))
     for field, seed in (("source", 9), ("destination", 8)):
         deep = rules(f"deep_{field}.rules")
-        outputs.update(plain_case(f"deep_{field}", deep, deep_keys(deep, field, seed), entries_per_set))
+        keys = deep_keys(deep, field, seed)
+        decided = decided_lengths(deep, keys, field)
+        missing = [f"slice {number} /{length}" for number in range(model.SLICES) for length in range(33)
+                   if (number, length) not in decided]
+        if missing:
+            raise AssertionError(f"deep_{field}: no key decided by a {field} prefix of " + ", ".join(missing))
+        outputs.update(plain_case(f"deep_{field}", deep, keys, entries_per_set))
     ties = rules("ties.rules")
     outputs.update(plain_case("ties", ties, ties_keys(ties), entries_per_set))
     tiny = rules("tiny.rules")

@@ -1,3 +1,4 @@
+import dataclasses
 import os
 import pathlib
 import random
@@ -7,6 +8,7 @@ import sys
 import tempfile
 import unittest
 
+import pce_cases
 import pce_model as model
 from pce_model import CompileError, Key, Prefix, Rule
 
@@ -415,6 +417,17 @@ class CasesTest(unittest.TestCase):
                                     capture_output=True, text=True)
             self.assertNotEqual(result.returncode, 0)
             self.assertIn("tiny.keys.hex", result.stdout + result.stderr)
+
+    def test_lengths_that_no_longer_decide(self):
+        rules = model.read_rules(CASES / "deep_source.rules")
+        keys = pce_cases.deep_keys(rules, "source", 9)
+        self.assertIn((1, 19), pce_cases.decided_lengths(rules, keys, "source"))
+        # the /19 rules of slice 1 stay in their sets but never win
+        demoted = [dataclasses.replace(rule, rank=4095) if rule.slice == 1 and rule.source.length == 19 else rule
+                   for rule in rules]
+        decided = pce_cases.decided_lengths(demoted, keys, "source")
+        self.assertNotIn((1, 19), decided)
+        self.assertIn((1, 18), decided)
 
 
 if __name__ == "__main__":

@@ -61,9 +61,9 @@ the testbench.
      - serious
      - A hold multiplier of 2 as well. It is safe because the engine never places a write edge on a
        load edge or the edge after it, and loads only after the previous word's write edge.
-     - holding-rule assertion in all bench runs; hold-buffer count after the first clock tree in the
-       slice's first route record (20 of 154 single-cycle macro pins buffered, none of the 3,584
-       ``wd_in`` pins)
+     - holding-rule assertion in all bench runs; hold-buffer count after the clock tree in the
+       slice's route records (route-1: 20 of 154 single-cycle macro pins buffered; route-3: 25 of
+       154; none of the 3,584 ``wd_in`` pins in either)
    * - 6
      - The trie address cycle at SS with LVT. A 64-bit masked count plus the child base takes about
        860 ps and the level-4 result index about 905 ps, against about 950 ps usable, while the read

@@ -110,3 +110,36 @@ the standard-cell and macro area over the core. The record beside each row gives
      - 27
      - 26,909
      - slice_first_route.rst
+   * - route-2
+     - a3633ec
+     - slice
+     - detailed route (abandoned)
+     - -11.7
+     -
+     - -6.6
+     - 0
+     - 11
+     - not read
+     - slice_route_2.rst
+   * - route-3
+     - 72c9fff
+     - slice
+     - final (GDS)
+     - +6.2
+     - 0.0
+     - -6.7
+     - 0
+     - 1
+     - 26,620
+     - slice_route_2.rst
+   * - top-place-3
+     - 72c9fff
+     - top
+     - placement
+     - -696.8
+     - -28,681
+     - -4.4
+     - not run
+     - not run
+     - 399,403
+     - top_route_1.rst

@@ -109,8 +109,28 @@ flip-flops.
      - both 10 ns
      - chains 0 to 32 shift on ``clk``, chain 33 on ``reg_clk``
 
-In ``shift`` mode ``scan_en`` holds all clock gates of the block open. The chain lengths will come
-from the scan insertion report of the final netlist.
+In ``shift`` mode ``scan_en`` holds all clock gates of the block open. Every stage of a chain inverts,
+because the scan flip-flop has only an inverted output, so a chain with an odd number of flip-flops
+delivers the complement of what entered it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flip-flops in each
+     - ``scan_out`` shows
+   * - 0 to 31 (four in each slice)
+     - 927
+     - the inverted bit
+   * - 32 (``clk``)
+     - 2,954
+     - the bit as it entered
+   * - 33 (``reg_clk``)
+     - 327
+     - the inverted bit
+
+The lengths come from the flow's scan reports of the final netlists (run route-3 of the slice and
+the top's first route), and the scan shift simulation checks them.
 
 Register port
 -------------

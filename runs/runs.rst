@@ -143,3 +143,14 @@ the standard-cell and macro area over the core. The record beside each row gives
      - not run
      - 399,403
      - top_route_1.rst
+   * - top-route-1
+     - 5e36173
+     - top
+     - final (GDS)
+     - -618.0
+     - -27,249
+     - -13.1
+     - 0
+     - 0
+     - 400,008
+     - top_route_1.rst

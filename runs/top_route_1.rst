@@ -42,3 +42,71 @@ ECO stage of both levels repair outside the incremental router and route globall
 **Reducer regions tried.** To hold the reducer's first-stage registers under their columns, we
 tried inclusive placement regions for each node. Global placement then diverged (GPL-0305), so the
 regions were taken out again.
+
+The run
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS at SS (ps)
+     - Hold WNS (ps)
+     - Markers
+     - Note
+   * - placement (top-place-3)
+     - -696.8
+     - -4.4 (before repair)
+     -
+     - 58 endpoints below zero, all in the reducer's first stage
+   * - clock trees
+     - -808.5
+     - +8.0 at FF
+     -
+     - slice insertion 318.8 ps; the spine's registers at 792.7 ps; the eight gates within 2.4 ps
+       of one another, 3.8 to 6.2 ps late against the target
+   * - global route
+     - -847.2
+     - -24.4 at FF
+     - 0 overflow
+     - 66 minutes with the detailed route, ten threads
+   * - detailed route
+     -
+     -
+     - 0
+     - 6,027, 827, 437, 1, 0 in five passes
+   * - ECO (extracted, repaired, routed again)
+     - -618.0
+     - -13.1 at FF
+     - 0
+     - before it: -592.4 and -27.7; 515 hold and 87 slew buffers; 56 minutes
+
+Scan chain 32 holds 2,954 flops and chain 33 holds 327.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+**Reducer, first stage.** Every setup miss at SS is a path from a slice's verdict pin to the
+reducer's first-stage registers, worst from ``u_slice4/sv_priority`` to ``u_reducer.column_q``. The
+slice delivers its verdict about 190 ps after its registers' clock, well inside its 250 ps. The
+comparison behind the pin then takes about 1.5 ns: the reducer's logic lies spread along the spine,
+the first-stage registers of column 0 stand 50 to 180 um east of their column, and repair put long-
+wire buffers between nearly every pair of gates::
+
+    Startpoint: u_slice4 (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_reducer.column_q[20]_reg
+       508.2 1017.9 ^ u_slice4/sv_priority[0] (pce_slice)
+       ... 15 gates and long-wire buffers ...
+             2517.0 ^ u_reducer.column_q[20]_reg/D (SDFHx1_ASAP7_75t_L)
+
+Holding the registers under their columns needs a way that global placement accepts (the regions
+diverged): placing them by script before global placement, or a register on each slice's verdict
+in the spine with the comparison a stage later, which the one cycle left of the latency budget
+allows.
+
+**Hold at FF.** After the ECO's reroute, -13.1 ps on paths from the column registers into the
+slices' inputs and on a few paths inside the spine.
+
+**Slew at the north edge.** 92 pins over the 320 ps limit at SS, worst 1.9 ns: the register port's
+and the scan chains' ports sit on the north edge, and their nets cross the north row of slices on M7
+with no row for a repeater until the spine, because the channels hold no rows.

@@ -92,7 +92,9 @@ the testbench.
        leaves its endpoints unconstrained or timed between unrelated clocks.
      - minor
      - In ``shift`` each chain's ports are timed against the clock of that chain.
-     - early sign-off of the top in both modes, run in CI (the whole run in ``shift`` is open)
+     - early sign-off of the top in both modes, run in CI; the top's sign-off on its first route
+       (top-route-1) finds every endpoint constrained in ``shift`` and setup met there, with hold
+       open at -13.1 ps at FF on column-register paths, as in ``func``
    * - 10
      - Static IR drop split as 1.2% top and 0.8% slice. Scaled from the kit's figures, the top reads
        0.9 to 2.1% at about 1.1 W/mm2, while the slice needs only about 0.2%.

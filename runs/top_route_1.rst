@@ -110,3 +110,48 @@ slices' inputs and on a few paths inside the spine.
 **Slew at the north edge.** 92 pins over the 320 ps limit at SS, worst 1.9 ns: the register port's
 and the scan chains' ports sit on the north edge, and their nets cross the north row of slices on M7
 with no row for a repeater until the spine, because the channels hold no rows.
+
+Checks of both levels together
+------------------------------
+
+**Flat timing** (``make flat-timing``, 12 sessions of sta, one corner each) fails with 133 items.
+At SS in ``func`` the worst setup is -613.1 ps, the reducer's first stage as above. At FF the worst
+hold is -16.8 ps over 324 endpoints, from the column registers into the slices' key inputs; inside
+the slices, flat hold matches the slice alone (-6.7 ps). The budgets in all eight placements:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Worst against the budget
+     - Where
+   * - ``sv_*`` outside, setup
+     - 1,380 ps against 750 ps at SS
+     - slices 0, 3, 4 and 7, into the reducer's first stage
+   * - ``lk_*`` and ``wr_*``, earliest
+     - 31.9 ps before the slice's mean clock against 0 at SS
+     - slices 1, 2, 5 and 6
+   * - ``lk_*``, latest
+     - 602.9 ps against 600 ps at SS
+     - slices 3 and 7, the far east column
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - 4,651 ps against 4,000 ps
+     - every slice
+
+The scan budget is a fault of the plan: the top's north edge and the slice each claim 4.0 ns, and
+the wire across the north row of slices comes on top. Flat timing also shows that the slices'
+registers are clocked 25 to 52 ps after the spine's at SS (a mean of 755 to 782 ps against 731
+ps): the root gates were balanced against the midpoint of the slice view's shortest and longest
+clock paths, which lies below the mean of the slice's registers. That makes the early key arrivals
+above, and it also costs the ``sv_*`` paths; the gates should be balanced against the slice's mean
+register arrival instead.
+
+**Idle power** (``make idle-power``, signoff's power check on the test=idle and test=workload
+windows at TT): 2.67 mW of standard-cell power idle against 98.96 mW at full rate over both levels,
+2.70% against the limit of 15%. A slice draws 0.044 mW idle (leakage only, its clock stopped by its
+root gate) and 10.8 mW at full rate; the top's own cells 2.3 mW and 12.4 mW.
+
+**Scan shift** (``make check-scan-shift``): all 34 chains of the final netlists shift a pattern
+through at their reported lengths and parities, 3,018 cycles at 10 ns.
+
+**SLVT and channels** (``make checks``): 5.8% SLVT cells over both levels; channels 10.26 um.

@@ -100,7 +100,8 @@ the testbench.
        0.9 to 2.1% at about 1.1 W/mm2, while the slice needs only about 0.2%.
      - minor
      - The split is 1.5% top and 0.5% slice, with the bumps' pad areas as feed points.
-     - IR check of both levels (open)
+     - IR check of both levels (open: the slice reads 0.85% with each SRAM at 3 mW; the top's
+       first grid misses the bump columns, so its feed points lie on no wire)
    * - 11
      - A new table write is lost yet reported as done after a register-side reset. During a 256-word
        repeat write only ``reg_rst_n`` is pulsed, and the request drops while the core keeps

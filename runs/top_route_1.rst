@@ -155,3 +155,46 @@ root gate) and 10.8 mW at full rate; the top's own cells 2.3 mW and 12.4 mW.
 through at their reported lengths and parities, 3,018 cycles at 10 ns.
 
 **SLVT and channels** (``make checks``): 5.8% SLVT cells over both levels; channels 10.26 um.
+
+Sign-off
+--------
+
+``signoff run signoff/pce_top.toml`` on top-route-1 (build/signoff/pce_top, -j 5) was stopped
+after 41 minutes in its DRC, which covers 931 windows of the top (a fifth of the die) at about four
+windows a minute. Up to then it had found nothing failing in lock, design, size, structure, antenna,
+equiv, crossings, bench, placement, coverage, rtl, grid, mutants, constrained, exceptions, sdc,
+macros and routing (no marker), beyond open rows that had become stale. The checks that had not
+reported were run again on their own (build/signoff/pce_top_rest): corners, parasitics and lvs
+found nothing failing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -618.0 ps at SS, -232.1 ps at TT and -26.8 ps at FF in ``func``, 60 of 9,741
+       endpoints, all in the reducer's first stage; hold -8.9, -9.3 and -13.1 ps at SS, TT and FF;
+       ``shift`` meets setup and has the same hold misses
+   * - electrical
+     - 92 pins over 320 ps of slew at SS, on the north edge's nets; ``scan_in[32]`` and
+       ``scan_in[33]`` meet logic with no buffer, because the input buffers are placed before the
+       top's chains are stitched
+   * - clocks
+     - clock slew at TT up to 186 ps on 166 of 3,281 register clock pins
+   * - gatesim
+     - every run fails from the random starts and all ones at the first edge, on the slices'
+       assertion ``write_not_on_load``: the uninitialised top pulses ``wr_load`` with a write
+       before reset has acted; the bench passes on the RTL
+   * - ir
+     - not measured: the M9 straps stand 1.6 um west of the bump columns with VDD and VSS swapped,
+       because pdngen starts the stripe pattern at the die's edge once the straps extend to it,
+       so the feed points lie on no wire of their net
+   * - drc
+     - not judged (stopped)
+   * - levels
+     - the slice's run ended FAIL on two stale open rows and its new IR miss
+
+Power on the full-rate workload at TT is 724 mW, of which the eight slices take 712 mW with each
+SRAM at 3 mW (an estimate), and 714 mW on the idle run, where the slices still count with their
+full-rate figure; the top's own cells draw 12.4 mW and 2.3 mW.

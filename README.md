@@ -23,7 +23,7 @@ cells.
 The design is **not signed off**. Both levels have been taken through placement, clock tree,
 routing, the ECO stage, extraction and GDS. `signoff run` has been run whole on the slice, and on
 the top in full except its DRC, which was stopped after 77 of its 931 windows (about four hours
-here). The slice's misses are small; the top misses setup by 618 ps in the reducer's first stage
+here); the checks that had not reported by then were run again on their own. The slice's misses are small; the top misses setup by 618 ps in the reducer's first stage
 (see below). The RTL is frozen at fe39b0b (runs/rtl_freeze.rst). Every timing figure rests on
 the abstract SRAM views, and so does every power and IR figure, so they are estimates.
 
@@ -41,7 +41,7 @@ the abstract SRAM views, and so does every power and IR figure, so they are esti
 | Idle standard-cell power (TT) | at most 15% of full-rate power | 2.7% (2.67 mW idle against 99.0 mW at full rate, both levels) | `make idle-power`, top-route-1 |
 | Channels between partitions | at most 12 um | 10.26 um | `make check-channels`, top-route-1 |
 | Static IR drop, slice | 0.5% per rail | **0.85%** (VDD), 0.82% (VSS), each SRAM at 3 mW | slice sign-off, 72c9fff |
-| Static IR drop, top | 1.5% per rail | not measured yet (the run after the stopped whole run) | |
+| Static IR drop, top | 1.5% per rail | **not measured**: the M9 straps miss the bump columns by 1.6 um with the rails swapped, so no feed point lies on its net | top-route-1 |
 | Slice size | about 24,000 cells (estimate) | 15,658 cells and 18 macros | synth, 8dd81b0 |
 | Top's own logic | about 10,000 cells | 8,351 cells synthesized | synth, fe39b0b |
 
@@ -91,6 +91,9 @@ Open (each miss is listed in `signoff/pending`):
   `wr_load` with a write before reset has acted.
 - The top's DRC: the deck runs on 931 windows (about four hours here), so the whole run was stopped
   in it; the slice's GDS passes the deck.
+- The top's IR drop: the grid script puts the M9 straps 1.6 um west of the bump columns with VDD
+  and VSS swapped (the stripe pattern starts at the die's edge once it extends to it), so the feed
+  points of the bump map lie on no wire of their net.
 - The `record` row of each level: runs/signoff.csv has no row yet.
 
 ## Building and testing

@@ -188,8 +188,9 @@ found nothing failing.
        before reset has acted; the bench passes on the RTL
    * - ir
      - not measured: the M9 straps stand 1.6 um west of the bump columns with VDD and VSS swapped,
-       because pdngen starts the stripe pattern at the die's edge once the straps extend to it,
-       so the feed points lie on no wire of their net
+       because pdngen took the offset as the strap's centre and began with VSS, so the feed points
+       lie on no wire of their net. The grid script now names the nets in order and offsets the
+       centre; on the top's floorplan VDD then stands at 15.4 to 18.6 um and VSS at 40.4 to 43.6 um
    * - drc
      - not judged (stopped)
    * - levels

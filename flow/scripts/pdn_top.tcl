@@ -25,15 +25,17 @@ set slice_m6_pitch 5.94
 set top_width 1.6
 add_pdn_stripe -grid core -layer M8 -width $top_width -pitch [expr {4 * $slice_m6_pitch}] \
   -spacing [expr {2 * $slice_m6_pitch - $top_width}] -offset [expr {1.08 + $slice_m6_pitch / 4}]
-# One M9 strap under each column of bumps (integration notes), 3.2 um wide, VDD from x = 17 um
-# and VSS 25 um further, so that each bump's pad lies over a strap of its own rail. The straps run
-# to the die's edges, under the whole pads of the first and last rows.
+# One M9 strap under each column of bumps (integration notes), 3.2 um wide, VDD centred at
+# x = 17 um and VSS 25 um further, so that each bump's pad lies over a strap of its own rail. The
+# straps run to the die's edges, under the whole pads of the first and last rows. The offset
+# places a strap's centre, and the nets are named in order: with the offset taken as the strap's
+# edge and the domain's order, the first grid stood 1.6 um west with VDD and VSS swapped.
 set bump_pitch 25.0
 set m9_width 3.2
 set core_x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] \
-  -spacing [expr {$bump_pitch - $m9_width}] -offset [expr {17.0 - $m9_width / 2 - $core_x}] \
-  -extend_to_boundary
+  -spacing [expr {$bump_pitch - $m9_width}] -offset [expr {17.0 - $core_x}] \
+  -nets {VDD VSS} -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078

@@ -91,9 +91,9 @@ Open (each miss is listed in `signoff/pending`):
   `wr_load` with a write before reset has acted.
 - The top's DRC: the deck runs on 931 windows (about four hours here), so the whole run was stopped
   in it; the slice's GDS passes the deck.
-- The top's IR drop: the grid script puts the M9 straps 1.6 um west of the bump columns with VDD
-  and VSS swapped (the stripe pattern starts at the die's edge once it extends to it), so the feed
-  points of the bump map lie on no wire of their net.
+- The top's IR drop: the first grid put the M9 straps 1.6 um west of the bump columns with VDD and
+  VSS swapped, so the feed points of the bump map lay on no wire of their net. The grid script is
+  corrected (checked on the top's floorplan); the top is to be rebuilt with it.
 - The `record` row of each level: runs/signoff.csv has no row yet.
 
 ## Building and testing

@@ -137,3 +137,7 @@ standard cells 10.8 mW. Open:
    * - ir
      - 0.85% (VDD) and 0.82% (VSS) against 0.5%, now with each SRAM at 3 mW; the grid is unchanged
        since route-1, when the SRAMs counted with their Liberty power alone (0.26%)
+
+A second whole run with ``--record`` (build/signoff/pce_slice, 27 minutes with -j 6), after the
+stale rows had been removed from the open list, gave the same results (23 checks passed; slack,
+clocks, routing and ir open) and wrote the slice's figures to runs/signoff.csv.

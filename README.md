@@ -94,7 +94,8 @@ Open (each miss is listed in `signoff/pending`):
 - The top's IR drop: the first grid put the M9 straps 1.6 um west of the bump columns with VDD and
   VSS swapped, so the feed points of the bump map lay on no wire of their net. The grid script is
   corrected (checked on the top's floorplan); the top is to be rebuilt with it.
-- The `record` row of each level: runs/signoff.csv has no row yet.
+- The top's `record` row: runs/signoff.csv holds the slice's figures from its second whole run, not
+  yet the top's.
 
 ## Building and testing
 

@@ -32,9 +32,23 @@ SLICE_VIEWS = $(SLICE_DIR)/pce_slice.lef $(SLICE_DIR)/pce_slice_slow.lib \
 TOP_SDC = constraints/pce_top_func.sdc constraints/pce_top_common.sdc
 TOP_SETTINGS = CORNERS="slow fast" NETLIST=$(TOP_DIR)/1_synth.v SDC_FILE=$(word 1,$(TOP_SDC)) \
 	MIN_LAYER=M2 MAX_LAYER=M7 MIN_CLOCK_LAYER=M5 PLACE_DENSITY=0.60 CONGESTION_REPORT=0 \
-	BLOCK_LEF=$(SLICE_DIR)/pce_slice.lef BLOCK_LIB_slow=$(SLICE_DIR)/pce_slice_slow.lib \
-	BLOCK_LIB_typical=$(SLICE_DIR)/pce_slice_typical.lib BLOCK_LIB_fast=$(SLICE_DIR)/pce_slice_fast.lib \
+	BLOCK_LEF=$(SLICE_DIR)/pce_slice.lef BLOCK_LIB_slow=$(SLICE_DIR)/pce_slice_slow_budget.lib \
+	BLOCK_LIB_typical=$(SLICE_DIR)/pce_slice_typical_budget.lib \
+	BLOCK_LIB_fast=$(SLICE_DIR)/pce_slice_fast_budget.lib \
 	BLOCK_CLOCK_slow=$(SLICE_DIR)/pce_slice_slow.clock BLOCK_CLOCK_fast=$(SLICE_DIR)/pce_slice_fast.clock
+
+# The top's stages up to the ECO read the slice through its budget views, so that their hold
+# repairs cover the top's share of each slice port budget (flow/scripts/budget_view.py). The
+# budgets are the slice's functional windows in constraints/pce_slice_common.sdc (inputs from 10 ps
+# before the slice's mean clock, verdicts held 20 ps after it), and the derate and hold uncertainty
+# are the top's own (constraints/pce_top_common.sdc). The final stage and the top's views read the
+# slice's own views, as sign-off and flat timing do.
+SLICE_BUDGET = --output 'sv_*=20' --input 'rst_n=-10' --input 'lk_*=-10' --input 'wr_*=-10' \
+	--early-derate 0.95 --hold-uncertainty 10 --slews 50 100
+SLICE_BUDGET_VIEWS = $(SLICE_DIR)/pce_slice_slow_budget.lib $(SLICE_DIR)/pce_slice_typical_budget.lib \
+	$(SLICE_DIR)/pce_slice_fast_budget.lib
+SLICE_OWN_VIEWS = BLOCK_LIB_slow=$(SLICE_DIR)/pce_slice_slow.lib \
+	BLOCK_LIB_typical=$(SLICE_DIR)/pce_slice_typical.lib BLOCK_LIB_fast=$(SLICE_DIR)/pce_slice_fast.lib
 
 # Content stamps
 # A stamp holds the hashes of its prerequisites and the settings, and is rewritten only when
@@ -149,7 +163,11 @@ $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/stamps/6_gds
 	$(call gds_stage,$(SLICE_DIR),pce_slice,)
 
 # Top
-$(TOP_DIR)/stamps/2_floorplan: $(TOP_DIR)/1_synth.v $(TOP_SDC) $(SLICE_VIEWS) $(SETUP) \
+$(SLICE_DIR)/pce_slice_%_budget.lib: $(SLICE_DIR)/pce_slice_%.lib $(SLICE_DIR)/pce_slice_%.clock \
+		$(SCRIPTS)/budget_view.py
+	$(PYTHON_EXE) $(SCRIPTS)/budget_view.py --view $< --clock $(word 2,$^) $(SLICE_BUDGET) --out $@
+
+$(TOP_DIR)/stamps/2_floorplan: $(TOP_DIR)/1_synth.v $(TOP_SDC) $(SLICE_VIEWS) $(SLICE_BUDGET_VIEWS) $(SETUP) \
 		$(SCRIPTS)/floorplan_top.tcl $(SCRIPTS)/port_terms.tcl $(SCRIPTS)/scan_swap.tcl FORCE
 	$(call stamp,$(TOP_SETTINGS))
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/stamps/2_floorplan
@@ -183,7 +201,9 @@ $(TOP_DIR)/stamps/5_cts: $(TOP_DIR)/4_place.odb $(TOP_SDC) $(SETUP) $(SCRIPTS)/c
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/stamps/5_cts
 	$(call openroad_stage,$(TOP_DIR),5_cts,$(SCRIPTS)/cts_top.tcl,$(TOP_SETTINGS))
 
-TOP_ROUTE = ROUTE_REPAIR=full ROUTE_HOLD_MARGIN=5 CROSSINGS=$(SCRIPTS)/crossings.tcl
+# The top's hold margin at global route is 12 ps: with 5 ps, the sixth top's extraction left two
+# scan-in endpoints 7.0 ps short at FF, whose estimate had been met.
+TOP_ROUTE = ROUTE_REPAIR=full ROUTE_HOLD_MARGIN=12 CROSSINGS=$(SCRIPTS)/crossings.tcl
 $(TOP_DIR)/stamps/5_route: $(TOP_DIR)/5_cts.odb $(TOP_SDC) $(SETUP) $(SCRIPTS)/route.tcl \
 		$(SCRIPTS)/crossings.tcl FORCE
 	$(call stamp,$(TOP_SETTINGS) $(TOP_ROUTE))
@@ -201,9 +221,9 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/stamps/5_3_eco
 
 TOP_FINAL = $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef
 $(TOP_DIR)/stamps/6_final: $(TOP_DIR)/5_3_eco.odb $(TOP_SDC) $(SETUP) $(SCRIPTS)/final.tcl FORCE
-	$(call stamp,$(TOP_SETTINGS))
+	$(call stamp,$(TOP_SETTINGS) $(SLICE_OWN_VIEWS))
 $(TOP_FINAL) &: $(TOP_DIR)/stamps/6_final
-	$(call openroad_stage,$(TOP_DIR),6_final,$(SCRIPTS)/final.tcl,$(TOP_SETTINGS))
+	$(call openroad_stage,$(TOP_DIR),6_final,$(SCRIPTS)/final.tcl,$(TOP_SETTINGS) $(SLICE_OWN_VIEWS))
 
 $(TOP_DIR)/stamps/6_gds: $(TOP_DIR)/6_final.def $(SLICE_DIR)/6_final.gds $(SCRIPTS)/gds.py FORCE
 	$(call stamp,)
@@ -215,11 +235,11 @@ TOP_VIEWS = $(TOP_DIR)/pce_top.lef $(TOP_DIR)/pce_top_slow.lib $(TOP_DIR)/pce_to
 	$(TOP_DIR)/pce_top_fast.lib
 $(TOP_DIR)/stamps/abstract: $(TOP_FINAL) $(TOP_SDC) $(SETUP) $(SCRIPTS)/abstract_routed.tcl \
 		$(SCRIPTS)/view_arcs.tcl FORCE
-	$(call stamp,$(TOP_SETTINGS))
+	$(call stamp,$(TOP_SETTINGS) $(SLICE_OWN_VIEWS))
 $(TOP_VIEWS) &: $(TOP_DIR)/stamps/abstract
-	$(call openroad_stage,$(TOP_DIR),abstract_slow,$(SCRIPTS)/abstract_routed.tcl,$(TOP_SETTINGS) CORNERS=slow)
-	$(call openroad_stage,$(TOP_DIR),abstract_typical,$(SCRIPTS)/abstract_routed.tcl,$(TOP_SETTINGS) CORNERS=typical)
-	$(call openroad_stage,$(TOP_DIR),abstract_fast,$(SCRIPTS)/abstract_routed.tcl,$(TOP_SETTINGS) CORNERS=fast)
+	$(call openroad_stage,$(TOP_DIR),abstract_slow,$(SCRIPTS)/abstract_routed.tcl,$(TOP_SETTINGS) $(SLICE_OWN_VIEWS) CORNERS=slow)
+	$(call openroad_stage,$(TOP_DIR),abstract_typical,$(SCRIPTS)/abstract_routed.tcl,$(TOP_SETTINGS) $(SLICE_OWN_VIEWS) CORNERS=typical)
+	$(call openroad_stage,$(TOP_DIR),abstract_fast,$(SCRIPTS)/abstract_routed.tcl,$(TOP_SETTINGS) $(SLICE_OWN_VIEWS) CORNERS=fast)
 
 # Pictures of the routed levels for the documents
 $(TOP_DIR)/stamps/image: $(TOP_DIR)/6_final.def $(SLICE_DIR)/6_final.def $(SCRIPTS)/layout_image.py FORCE

@@ -544,10 +544,13 @@ session records.
      - trunk, root gate, slice ``clk`` pin, slice tree
      - *T*
    * - spine registers
-     - broadcast register, reducer, verdict registers under each slice, handle delay line, write
-       engine, root-gate enables
+     - broadcast register, reducer, handle delay line, write engine, root-gate enables
      - register tree
      - *T*
+   * - verdict registers
+     - the reducer's verdict registers under each slice
+     - gated branches of the register tree
+     - *T* less one delay step (18 ps at SS, 10 ps at FF)
    * - column registers
      - key, write and slice-reset registers under each column
      - gated branches of the register tree
@@ -585,6 +588,12 @@ With the present trunk the root gates switch about 445 ps after the ``clk`` pin 
 pins about 500 ps after it, so *T* comes to about 835 ps at SS with the gates' 100 ps slew. The
 routed top measured 816 ps at SS, 625 ps at TT and 518 ps at FF for its own registers. These
 figures move with the trunk; the rule does not.
+
+The verdict registers are aimed one delay step ahead of the rest. They capture the slices'
+verdicts, which the slices hold only 20 ps after *M*, and on the sixth top they came out 36 ps
+after the slices at SS once routed while the tree had them within 10 ps; clocked that late, they
+needed about three hold buffers on each of their 240 inputs. One step early keeps them inside the
+window once routed, and their setup from the slices has over 500 ps to spare.
 
 The allowed skew is 20 ps, early or late, at SS, TT and FF. Every top register that launches into a
 slice or captures from it must be clocked within 20 ps of that slice's mean arrival, and every port
@@ -683,6 +692,21 @@ of early derate at SS. In the routed top the wire, hold buffers and setup time a
 took at most 140 ps at SS, so the top needs at most about 200 ps of its 700 ps. The slice keeps
 1,000 - 700 - 30 = 270 ps, and today its verdict register, the inverter and the output buffer take
 about 190 ps of it at SS, because the inverter drives a 21 fF wire to the buffer at the pin.
+
+**How the top is held to its share.** The top's repairs read each slice through its timing view,
+whose arcs are the slice's own. The slice holds its verdicts about 180 ps after *M* at SS, far
+beyond the 20 ps it promises, so a top repaired against those arcs met hold with the slice it had
+while its verdict registers, clocked about 36 ps after *M* at SS, needed the verdicts held up to
+38.4 ps after *M* (flat timing of the sixth top). The top's stages up to the ECO therefore read a
+budget view of the slice (flow/scripts/budget_view.py): each verdict output's earliest arc is cut
+to *M* + 20 ps, divided by the top's early derate of 0.95 so that the derated arc lands there, and
+each lookup, write and reset input's hold check is raised to *M* - 10 ps less the top's 10 ps of
+hold uncertainty, which the top adds to every check. *M* is taken from the slice's clock file at a
+50 ps clock-pin slew for the outputs and at 100 ps for the inputs, the pessimistic side of each.
+Setup arcs and checks stay the slice's own. The top's early clock to the slice pin and its late
+clock to a column register are both counted from the derated tree, so the budget view is
+pessimistic by the derate of the clock paths that the two do not share. The final stage, the top's
+views, sign-off and flat timing read the slice's own views.
 
 **Reset.** ``rst_n`` comes from the slice-reset register of each column and is timed like a lookup
 input. In the routed top the path from that register's clock pin to the first cell inside the slice

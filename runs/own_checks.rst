@@ -47,6 +47,12 @@ design are those of commit 49cf773.
      - one digit of ``basic.keys.hex`` edited
      - exit 1, naming ``basic.keys.hex``
      - 14 generated files match
+   * - ``budget_view.py`` (the slice's budget views for the top's repairs, ``make top-floorplan``)
+     - the slice's fast view with its earliest output arcs unmarked; and a budget named on
+       ``scan_in*``, which has no hold check in the functional view
+     - ``budget_view: no arc to change on 30 ports, first ['sv_action[0]', ...]`` and ``... on 4
+       ports, first ['scan_in[0]', ...]``, exit 1 each
+     - 421 ports bounded in each corner's view (30 verdict outputs, 391 inputs)
 
 A missing tool, database or report, and a time-out, also fail each of these checks. Not yet
 written: the scan shift simulation through every chain (the chains are not stitched yet), flat

@@ -100,7 +100,81 @@ proc upsize_long_leaves {bar parasitics} {
   return $upsized
 }
 
-# Leaves over a bar that no stronger cell is left for, as report lines
+# Long leaves on the strongest cell
+# A leaf buffer already on BUFx24 whose registers still see more than the bar, or whose loads
+# spread over more than the span (width plus height, in um), is split in two: its loads (registers
+# and any clock gate) are divided at the median of the wider axis, the second half gets a BUFx24 of
+# its own on the same input net at the centre of that half, and the first buffer moves to the
+# centre of the first half. Both halves keep the leaf's input, so their arrival stays the leaf's,
+# less the wire saved. On the sixth top two such leaves (9 and 10 registers of the spine's direct
+# groups, spread over 97 um) came out at 101 and 55 ps at SS once routed, where the placement
+# estimate read about 50 ps, and no stronger cell was left. Returns the split leaves as report lines.
+set leaf_split_count 0
+proc split_long_leaves {bar span} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  set lines {}
+  estimate_parasitics -placement
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[llength [register_pins $output]] < 4} {
+      continue
+    }
+    set points {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend points [list $iterm $x $y]
+      }
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set extent [ord::dbu_to_microns [expr {$width + $height}]]
+    set slew [leaf_slew $output]
+    if {$slew <= $bar && $extent <= $span} {
+      continue
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    set name "clock_leaf_split_$::leaf_split_count"
+    incr ::leaf_split_count
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach point [lrange $points $half end] {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    foreach part [list [lrange $points 0 $half-1] [lrange $points $half end]] cell [list $inst $buffer] {
+      set x 0
+      set y 0
+      foreach point $part {
+        incr x [lindex $point 1]
+        incr y [lindex $point 2]
+      }
+      $cell setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
+      $cell setPlacementStatus PLACED
+    }
+    lappend lines [format "%-36s %3d loads over %6.1f um, %6.1f ps at SS: halves of %d and %d" \
+      [$inst getName] [llength $points] $extent $slew $half [expr {[llength $points] - $half}]]
+  }
+  estimate_parasitics -placement
+  return $lines
+}
+
+# Clock leaves still over a bar, whatever their cell, as report lines
 proc long_leaves_left {bar} {
   set lines {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -160,6 +234,7 @@ proc balance_routed_groups {tolerance} {
   set block [ord::get_db_block]
   array unset ::group_of_net
   set step {slow 18.0 fast 10.0}
+  array unset early
   # Arrivals exist only once timing has been updated.
   sta::worst_slack -max
 
@@ -188,6 +263,9 @@ proc balance_routed_groups {tolerance} {
     if {$group eq ""} {
       continue
     }
+    if {[string match u_reducer.verdict_q* [[$iterm getInst] getName]]} {
+      set early([$group getName]) 1
+    }
     foreach corner {slow fast} {
       lappend times([$group getName],$corner) [sta::time_sta_ui [dict get $corners $corner]]
     }
@@ -203,11 +281,12 @@ proc balance_routed_groups {tolerance} {
   foreach key [lsort [array names times *,slow]] {
     set name [string range $key 0 end-5]
     set group [$block findInst $name]
+    # Verdict register groups are aimed one delay step ahead of the slices, as at the tree.
     set errors {}
     foreach corner {slow fast} {
       set values $times($name,$corner)
-      dict set errors $corner \
-        [expr {[tcl::mathop::+ {*}$values] / [llength $values] - [dict get $slice_means $corner]}]
+      set aim [expr {[dict get $slice_means $corner] - ([info exists early($name)] ? [dict get $step $corner] : 0)}]
+      dict set errors $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $aim}]
     }
     set input [expr {[string match ICG* [[$group getMaster] getName]] ? "CLK" : "A"}]
     set input [$group findITerm $input]
@@ -243,10 +322,13 @@ proc balance_routed_groups {tolerance} {
     if {$now <= $tolerance || $now - $best_error < [dict get $step fast]} {
       set best 0
     }
-    lappend lines [format "%-24s %9d %8.1f %8.1f %8.1f %8.1f %6d" $name \
-      [llength $times($name,slow)] \
-      [expr {[dict get $errors slow] + [dict get $slice_means slow]}] [dict get $errors slow] \
-      [expr {[dict get $errors fast] + [dict get $slice_means fast]}] [dict get $errors fast] $best]
+    set values_slow $times($name,slow)
+    set values_fast $times($name,fast)
+    lappend lines [format "%-24s %9d %8.1f %8.1f %8.1f %8.1f %6d%s" $name \
+      [llength $values_slow] \
+      [expr {[tcl::mathop::+ {*}$values_slow] / [llength $values_slow]}] [dict get $errors slow] \
+      [expr {[tcl::mathop::+ {*}$values_fast] / [llength $values_fast]}] [dict get $errors fast] \
+      $best [expr {[info exists early($name)] ? " (aimed one step early)" : ""}]]
 
     if {$best < 0} {
       foreach buffer [lrange $chain 0 [expr {-$best - 1}]] {

@@ -101,6 +101,12 @@ source $::env(FLOW_DIR)/scripts/crossings.tcl
 plan_crossings scan_crossing
 
 read_constraints
+# The functional SDC holds scan_in low, and the resizer repairs no net that case analysis holds
+# constant: the sixth top's scan-in wire from its port buffer at x = 524 um to its crossing at
+# x = 171 um kept 996 ps of slew through every repair. For this repair the scan inputs are free and
+# false paths; the constraints are read again once the tree is built.
+unset_case_analysis [get_ports scan_in*]
+set_false_path -from [get_ports scan_in*]
 repair_setup
 # The top's clock nets run on M5 to M7, so that every horizontal clock wire lies on M6. From M4 up,
 # the router put some of the trunk's wires on M4 and others on M6, at 20 and 12 ohm/um, and groups
@@ -427,6 +433,14 @@ detailed_placement
 set_propagated_clock [all_clocks]
 set upsized [upsize_long_leaves 30.0 placement]
 puts "leaf buffers upsized: $upsized"
+# A leaf on BUFx24 that is still long is split, in two rounds. The routed leaves read about twice
+# the placement estimate, so the bar is 25 ps at SS and the span 40 um.
+set split [concat [split_long_leaves 25.0 40.0] [split_long_leaves 25.0 40.0]]
+set leaves [open $report.leaves.rpt w]
+puts $leaves "leaf buffers upsized: $upsized"
+puts $leaves "leaves split on BUFx24: [llength $split]"
+puts $leaves [join $split "\n"]
+close $leaves
 
 # Slice insertion delays at SS and FF
 load_slice_insertion
@@ -561,6 +575,28 @@ proc least {entries} {
 proc reduced {entries common} {
   return [lmap entry $entries {list [lindex $entry 0] [expr {[lindex $entry 1] - $common}]}]
 }
+# Verdict registers one delay step early
+# The verdict registers capture the slices' verdicts, which the slices hold only 20 ps after their
+# mean clock. On the sixth top they came out 36 ps after the slices at SS once routed, where the
+# tree had them within 10 ps, and the top's repair against the budget views then needed about 800
+# hold buffers in front of them at the tree. Their groups are aimed one delay step (18 ps at SS,
+# 10 ps at FF) ahead of the common target, which the plan's window of 20 ps allows, so that the
+# routed top keeps them inside it. Their setup from the slices has over 500 ps to spare.
+set verdict_groups {}
+foreach name [array names group_of u_reducer.verdict_q*] {
+  if {$group_of($name) ni $verdict_groups} {
+    lappend verdict_groups $group_of($name)
+  }
+}
+puts "verdict register groups aimed one step early: [llength $verdict_groups]"
+proc group_target {index target} {
+  if {$index in $::verdict_groups} {
+    return [dict create slow [expr {[dict get $target slow] - [dict get $::delay_step slow]}] \
+      fast [expr {[dict get $target fast] - [dict get $::delay_step fast]}]]
+  }
+  return $target
+}
+
 # Delay buffers of each group, with the shared parts ahead of the roots and taps in the first pass
 proc balance {shared} {
   set arrivals [group_arrivals]
@@ -569,7 +605,8 @@ proc balance {shared} {
   foreach arrival $arrivals {
     lassign $arrival index clock
     set family [lindex $::groups $index 2]
-    dict lappend counts $family [list $index [delay_count $arrival [dict get $target $clock]]]
+    dict lappend counts $family \
+      [list $index [delay_count $arrival [group_target $index [dict get $target $clock]]]]
   }
   foreach family {clk slice reg_clk} {
     if {![dict exists $counts $family]} {
@@ -621,6 +658,8 @@ puts $balance [format "targets at SS and FF: clk %.1f and %.1f ps, reg_clk %.1f 
   [dict get $target clk slow] [dict get $target clk fast] \
   [dict get $target reg_clk slow] [dict get $target reg_clk fast]]
 puts $balance "delay buffers $delay_count, leaf buffers upsized $upsized"
+puts $balance "verdict register groups aimed one delay step early: [join [lmap index \
+  [lsort -integer $verdict_groups] {[lindex $groups $index 0] getName}] {, }]"
 puts $balance [format "%-40s %-8s %9s %8s %8s %8s %8s %8s %8s" group clock registers \
   "SS mean" low high offset "FF mean" offset]
 foreach arrival $arrivals {

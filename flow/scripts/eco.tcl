@@ -153,7 +153,7 @@ for {set pass 1} {$pass <= $max_passes
     # the 60 ps limit. Slews at SS lie above those at TT, so a bar of 50 ps at SS leaves room for
     # the wires routed again.
     puts $balance "leaf buffers upsized on the extraction: [upsize_long_leaves 50.0 extracted]"
-    puts $balance "leaves over 50 ps at SS with no stronger cell:"
+    puts $balance "leaves over 50 ps at SS after that, with their cell (a cell below BUFx24 was upsized one step):"
     puts $balance [join [long_leaves_left 50.0] "\n"]
     close $balance
   }

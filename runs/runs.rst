@@ -242,3 +242,14 @@ the standard-cell and macro area over the core. The record beside each row gives
      - 0
      - not read
      - top_route_6.rst
+   * - top-route-7
+     - 162816e
+     - top
+     - detailed route, extracted (no ECO repair)
+     - +12.5
+     - 0.0
+     - -6.4
+     - 0
+     - 3
+     - not read
+     - top_route_7.rst

@@ -11,7 +11,7 @@ tables in idle lookup slots for a 100 MHz register port.
 
 ![Routed top: eight slices in two rows around the spine](doc/images/pce_top_routed.png)
 
-The fifth routed top (987 x 469 um, route on commit 31f1b3d) with the fifth route of the slice
+The seventh routed top (987 x 469 um, scripts of commit 162816e) with the fifth route of the slice
 (236 x 210 um) in each of its eight places, drawn by `flow/scripts/layout_image.py` (`make
 top-final`) from both levels' final DEFs. Grey boxes are SRAM macros, blue are standard cells:
 the spine across the middle and the pin rows along the north edge are full of fill cells.
@@ -22,11 +22,12 @@ the spine across the middle and the pin rows along the north edge are full of fi
 
 The design is **not signed off**. The rule slice is: its whole `signoff run` ends SIGNOFF PASS on
 its fourth route and again on its fifth, the first built by make from an empty build/. The top is
-not: its sixth route, without an ECO repair (the ECO's router did not converge,
-runs/top_route_6.rst) and measured by sign-off's timing and layout groups, routes with no marker
-and meets setup in both modes at every corner, and misses hold by 7.0 ps at FF on two scan inputs,
-slew on 2 pins, clock slew on 7 pins and IR as sign-off's solver reads it. The function, logic and
-deck groups come from the whole run on the fifth top. Every timing figure rests on the abstract SRAM views, and so does every power and IR
+not: its seventh route, without an ECO repair (the ECO's router does not converge on the top,
+runs/top_route_6.rst and runs/top_route_7.rst) and measured by sign-off's timing and layout groups,
+meets setup in both modes at every corner and the clock limits, and misses hold by 6.4 ps at FF on
+key inputs, slew on 2 pins, routing (3 router markers at one place and one net on M8) and IR as
+sign-off's solver reads it. Flat timing now finds every slice port budget met in all eight
+placements. The function, logic and deck groups come from the whole run on the fifth top. Every timing figure rests on the abstract SRAM views, and so does every power and IR
 figure, so they are estimates.
 
 | Target | Specification | Measured | Run, commit |
@@ -39,12 +40,12 @@ figure, so they are estimates.
 | Clocks, slice | slew at most 60 ps at TT, port skew at most 50 ps | 27.4 ps, 32.9 ps | slice route-5, a0c8062 |
 | Static IR drop, slice | 0.5% per rail | 0.22% (VDD), 0.30% (VSS), each SRAM at 3 mW | slice route-5, a0c8062 |
 | Routing, slice | no DRC marker | no router marker, deck DRC clean | slice route-5, a0c8062 |
-| Setup at SS, 5% OCV, top | slack >= 0 | met in both modes at every corner; +8.9 ps at SS, routed, no ECO repair (+20.0 ps on the fifth top) | top-route-6, e45abbe (`signoff run --only timing,layout`) |
-| Hold at SS, TT and FF, top | slack >= 0 | **-7.0 ps at FF** on 2 of 10,003 endpoints (scan inputs), met at TT and SS (-6.2 ps on the fifth top) | top-route-6, e45abbe (same run) |
-| Slew, top | at most 320 ps | **2 pins over** at SS, up to 996 ps on the scan-in net to its chain's crossing (7 pins on the fifth top) | top-route-6, e45abbe (same run) |
-| Clocks, top | slew at most 60 ps at TT, port skew at most 50 ps | slew **97.9 ps** on 7 of 3,538 pins (the pipeline reset's copies and their neighbours, 108.8 ps on the fifth top); port skew met | top-route-6, e45abbe (same run) |
-| Routing, top | no DRC marker | no router marker (3 on the fifth top); the deck's DRC was not run on it | top-route-6, e45abbe (same run) |
-| Flat timing and port budgets in all eight placements | no boundary path beyond its budget | **fails** with 19 items (32 on the fifth top): the top's own hold (-7.0 ps at FF, -3.0 ps at SS), the verdict outputs' hold window (up to 38.4 ps at SS against 20) and wr_load of slice 0 at FF (1.3 ps early) | `make flat-timing` on top-route-6 (unrepaired) and slice route-5, 0344555 (runs/flat_timing.rst) |
+| Setup at SS, 5% OCV, top | slack >= 0 | met in both modes at every corner; +12.5 ps at SS, routed, no ECO repair (+8.9 ps on the sixth top) | top-route-7, 162816e (`signoff run --only timing,layout`) |
+| Hold at SS, TT and FF, top | slack >= 0 | **-6.4 ps at FF** on 6 of 10,003 endpoints, **-1.9 ps at SS** and -1.7 ps at TT on one (key inputs to their input registers; -7.0 ps at FF on the sixth top) | top-route-7, 162816e (same run) |
+| Slew, top | at most 320 ps | **2 pins over**, up to 997 ps at SS on two register-port crossings whose wires detour on M2 and M3 near their ends (the sixth top's 996 ps scan-in wire is repaired) | top-route-7, 162816e (same run) |
+| Clocks, top | slew at most 60 ps at TT, port skew at most 50 ps | slew 32.0 ps (97.9 ps on the sixth top), port skew 11.6 ps on `clk` | top-route-7, 162816e (same run) |
+| Routing, top | no DRC marker | **3 router markers** at one place on M2 and one net on M8 (from a detailed route resumed in a session of its own); the deck's DRC was not run on it | top-route-7, 162816e (same run) |
+| Flat timing and port budgets in all eight placements | no boundary path beyond its budget | **fails** with 5 items (19 on the sixth top), all the top's own hold on key inputs (-13.4 ps at SS, -1.4 ps at FF); every slice port budget is met (verdict hold window +59.7 ps at SS, inputs +11.5 ps at FF) | `make flat-timing` on top-route-7 (unrepaired) and slice route-5, 162816e (runs/flat_timing.rst) |
 | Scan shift through all 34 chains | every chain shifts | passes (the top's 34 chains in about 21 minutes; a first run under load ran out of its 1,200 s limit, now 2,400 s) | `make check-scan-shift` on top-route-5 and slice route-5, 95d12c5 |
 | SLVT share | at most 28% of cells | 5.7% over both levels (0.5% of the top's cells) | `make check-slvt` on top-route-5 and slice route-5, 95d12c5 |
 | Idle standard-cell power (TT) | at most 15% of full-rate power | 2.18% (2.24 mW idle against 102.9 mW at full rate, both levels) | `make idle-power` on top-route-5 and slice route-5, 5584961 (runs/power.rst) |
@@ -54,11 +55,11 @@ figure, so they are estimates.
 | Top's own logic | about 8,700 cells (first estimate 10,000), at most 20,000 | 8,658 cells synthesized (8,626 before the pipeline reset's copies) | synth, 31f1b3d |
 
 The top's timing, slew, clock and routing figures come from sign-off's timing and layout groups
-on the sixth top (runs/top_route_6.rst); its IR, power and function figures and runs/signoff.csv
+on the seventh top (runs/top_route_7.rst); its IR, power and function figures and runs/signoff.csv
 from the whole `signoff run signoff/pce_top.toml --record` on the fifth top (runs/top_route_5.rst).
 The runs are recorded in
 [runs/](runs/runs.rst): the slice's routes in runs/slice_route_2.rst, runs/slice_route_4.rst and
-runs/slice_route_5.rst, the top's in runs/top_route_1.rst to runs/top_route_6.rst and
+runs/slice_route_5.rst, the top's in runs/top_route_1.rst to runs/top_route_7.rst and
 runs/top_trial_3.rst; flat timing in runs/flat_timing.rst and power in runs/power.rst.
 
 ## What is closed and what is open
@@ -80,38 +81,42 @@ Closed:
 - Constraints for `func` and `shift` with slice budgets derived from one clock plan, synthesis,
   scan, floorplans, power grids, placement, clock trees, routing, the incremental ECO stage,
   extraction and GDS of both levels, by `make`; hand-off views by `make handoff`.
+- On the seventh top: the clock limits (clock slew 32.0 ps at TT, after the long leaves on the
+  strongest buffer were split at the tree) and every slice port budget in flat timing, in all
+  eight placements and both modes (the top's stages up to the ECO repair against the slice's
+  budget views, `flow/scripts/budget_view.py`).
 - The project's own checks, each seen failing on a bad input: scan shift simulation through every
   chain (`make check-scan-shift`), flat timing with a table by interface and placement
   (`make flat-timing`), idle against full-rate power by group (`make idle-power`), the four-state
   simulation after reset, SLVT share, channel widths and the top's static drop with each slice's
   current spread over its pins (`make checks`, `make check-ir`), the floorplan and scan-target check
-  of the placed slice, and the hand-off views' read-back (`make handoff-check`).
+  of the placed slice, the hand-off views' read-back (`make handoff-check`) and the budget views
+  (runs/own_checks.rst).
 
 Open (each miss is listed in `signoff/pending`):
-- The top's ECO. The fifth top (runs/top_route_5.rst) went to sign-off unrepaired, since its ECO
-  would have taken over seven hours. The sixth top (runs/top_route_6.rst), built by make from an
-  empty build/ with half of M2 and 35% of M3 held back at global route, routes with no overflow
-  and no router marker in 72 minutes of detailed route, and its extraction reads setup +8.9 ps,
-  hold -7.0 ps at FF on two endpoints and two slew misses. Its ECO repaired timing (+16.1 ps,
-  +4.0 ps, one slew miss) but its router, whose first iterations rip up and route every region of
-  the die again, left 2,833 markers in the spine after 80 minutes, and the second pass diverged, so
-  the stage was stopped and the top went to the final stage unrepaired. Sign-off's timing and
-  layout groups on it: no router marker, setup met, hold -7.0 ps at FF on two scan inputs, two
-  slew misses and the clock slew below; the other groups were not run on it, and the table above
-  keeps the fifth top's whole run. An ECO router step that visits only the changed regions has
-  not been shown to work yet.
-- The top's hold at FF (-7.0 ps on two scan inputs of the sixth top) and its two slew misses
-  (the scan-in net to `scan_crossing_near_8`, 996 ps): each is what the ECO repairs.
-- The top's clock slew (97.9 ps at TT on 7 pins of the sixth top: the pipeline reset's copies and
-  their neighbours, on leaves already driven by the strongest buffer, which the tree must split).
-- The top's IR drop as sign-off measures it (2.36% on VSS): a fault of the command for hardened
-  blocks, whose solver attaches a slice's whole current at one node (pending row 'tool:', tried
-  again with signoff 1.6d, same figure). The project's own check stands in (`make check-ir`) and is
-  no sign-off.
-- Flat timing (19 items on the sixth top, runs/flat_timing.rst): the top's own hold at FF and
-  one key input at SS, wr_load of slice 0 at FF by 1.3 ps, and the verdict outputs' hold window at
-  SS (up to 38.4 ps against 20 ps), because the top's hold repair sees the slices' actual arcs
-  rather than their budget.
+- The top's ECO. Its repair works on the extraction (the sixth top: +16.1 ps setup, +4.0 ps hold),
+  but its router, whose first iterations rip up and route every region of the die again, does not
+  converge on the top: the sixth top's ECO left 2,833 markers in the spine and its second pass
+  diverged (runs/top_route_6.rst). The router's single-step mode in its incremental ripup mode,
+  which routes only nets without a wire, took 35.0 minutes against 42.5 on a copy of the slice and
+  had covered a tenth of the top's regions after 7.5 minutes for three cleared nets
+  (runs/top_route_7.rst). The fifth, sixth and seventh tops therefore went to sign-off unrepaired.
+  An ECO router step that visits only the changed regions has not been found.
+- The top's hold on key inputs to their input registers (-6.4 ps at FF, -1.9 ps at SS on the
+  seventh top; -13.4 ps at SS in flat timing): the route stage's hold repair inserted no buffer at
+  its 12 ps margin (RSZ-0064), and the ECO that repairs on the extraction was not run.
+- The top's two slew misses (register-port crossings whose wires detour on M2 and M3 near their
+  ends, up to 997 ps) and its routing (3 markers at one place on M2, and one net on M8 because the
+  seventh top's detailed route was resumed in a session of its own, outside make): each is what
+  the ECO would route again.
+- The top's IR drop as sign-off measures it (2.36% on VSS on the fifth and sixth tops): a fault of
+  the command for hardened blocks, whose solver attaches a slice's whole current at one node
+  (pending row 'tool:', tried again with signoff 1.6d, same figure). The project's own check
+  stands in (`make check-ir`) and is no sign-off. The seventh top's run of the IR group read a
+  pass only because the slices' power was missing from it.
+- Flat timing (5 items on the seventh top, runs/flat_timing.rst): only the top's own hold on the
+  key inputs above; every slice port budget is met since the top's repairs read the slice's
+  budget views and the verdict registers are clocked one delay step early.
 - Release 1.0 (a `make signoff` from a clean checkout) has not been run; the slice's fifth route
   and the fourth top are the first builds from an empty build/.
 

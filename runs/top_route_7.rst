@@ -171,9 +171,12 @@ build/signoff/pce_top_7, 32 minutes) on the seventh top and slice route-5's own 
 Setup passes everywhere (+12.5 ps at SS, ``u_reducer.carry_q[30]_reg`` to
 ``final_action_q[5]_reg``). Clock slew at TT is 32.0 ps at most (limit 60), so the clocks row was
 removed. Port skew is 11.6 ps on ``clk`` at SS. The IR pass is no result: the run's power is
-14.7 mW, where the sixth top's was 535.4 mW, because the slices' power comes from the slice's own
-sign-off run, which had not been run on this machine, so the grid carried the top's own current
-alone. The 'tool:' row stays. The routing markers and the M8 net are in a new pending row; the
+14.7 mW, where the sixth top's was 535.4 mW, so the grid carried the top's own current alone. A
+hardened block's power comes from its own sign-off run, and none had run on this machine; after
+``signoff run signoff/pce_slice.toml --only power --out build/signoff/pce_slice`` (65.1 mW a
+slice), ``--only power,ir`` on the top (build/signoff/pce_top_7ir) gave the same 14.7 mW and the
+same pass. Where sign-off looks for the slice's own power was not found this session; the 'tool:'
+row stays. The routing markers and the M8 net are in a new pending row; the
 function, logic and deck groups (DRC and LVS among them) were not run on this top.
 
 Flat timing

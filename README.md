@@ -57,6 +57,9 @@ figure, so they are estimates.
 The top's timing, slew, clock and routing figures come from sign-off's timing and layout groups
 on the seventh top (runs/top_route_7.rst); its IR, power and function figures and runs/signoff.csv
 from the whole `signoff run signoff/pce_top.toml --record` on the fifth top (runs/top_route_5.rst).
+The scan shift, SLVT, idle-power and channel figures are from the fifth top and were not run again
+on the sixth or seventh. The seventh top's own run of the IR group read a pass with no slice power
+in it (14.7 mW in all), which is no result, so the IR row keeps the fifth top's figures.
 The runs are recorded in
 [runs/](runs/runs.rst): the slice's routes in runs/slice_route_2.rst, runs/slice_route_4.rst and
 runs/slice_route_5.rst, the top's in runs/top_route_1.rst to runs/top_route_7.rst and

@@ -132,10 +132,11 @@ $(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/stamps/5_route
 
 SLICE_FINAL = $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v \
 	$(SLICE_DIR)/6_final.spef
-# ECO passes at most; each router pass of the ECO visits the whole level (about 7 minutes on the
-# slice at eight threads, and more on the top), so the top takes one.
+# ECO passes at most; each router pass of the slice's ECO visits the whole level (about 7 minutes
+# at eight threads).
 SLICE_ECO = ECO_PASSES=2
-$(SLICE_DIR)/stamps/5_3_eco: $(SLICE_DIR)/5_2_route.odb $(SLICE_SDC) $(SETUP) $(SCRIPTS)/eco.tcl FORCE
+ECO_SCRIPTS = $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/wire_steps.tcl
+$(SLICE_DIR)/stamps/5_3_eco: $(SLICE_DIR)/5_2_route.odb $(SLICE_SDC) $(SETUP) $(ECO_SCRIPTS) FORCE
 	$(call stamp,$(SLICE_SETTINGS) $(SLICE_ECO))
 $(SLICE_DIR)/5_3_eco.odb: $(SLICE_DIR)/stamps/5_3_eco
 	$(call openroad_stage,$(SLICE_DIR),5_3_eco,$(SCRIPTS)/eco.tcl,$(SLICE_SETTINGS) $(SLICE_ECO))
@@ -211,13 +212,17 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/stamps/5_route
 	$(call openroad_stage,$(TOP_DIR),5_route,$(SCRIPTS)/route.tcl,$(TOP_SETTINGS) $(TOP_ROUTE))
 
 # The top's ECO balances its register groups on the routed wires first (12 ps tolerance) and
-# takes a second pass for what the first leaves.
-TOP_ECO = ECO_PASSES=2 CROSSINGS=$(SCRIPTS)/crossings.tcl CLOCK_BALANCE=12
-$(TOP_DIR)/stamps/5_3_eco: $(TOP_DIR)/5_2_route.odb $(TOP_SDC) $(SETUP) $(SCRIPTS)/eco.tcl \
+# takes a second pass for what the first leaves, each pass in a session of its own. It routes the changed nets in a session of their
+# own with every other wire held (flow/scripts/eco_route.tcl), and repairs the key inputs' hold to
+# 16 ps, the margin that flat timing's earlier reference needs (flow/scripts/eco.tcl).
+TOP_ECO = ECO_PASSES=2 ECO_ROUTER=held ECO_INPUT_HOLD="key_* 16" CROSSINGS=$(SCRIPTS)/crossings.tcl \
+	CLOCK_BALANCE=12
+$(TOP_DIR)/stamps/5_3_eco: $(TOP_DIR)/5_2_route.odb $(TOP_SDC) $(SETUP) $(ECO_SCRIPTS) \
 		$(SCRIPTS)/crossings.tcl $(SCRIPTS)/clock_balance.tcl FORCE
 	$(call stamp,$(TOP_SETTINGS) $(TOP_ECO))
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/stamps/5_3_eco
-	$(call openroad_stage,$(TOP_DIR),5_3_eco,$(SCRIPTS)/eco.tcl,$(TOP_SETTINGS) $(TOP_ECO))
+	$(call openroad_stage,$(TOP_DIR),5_3_eco_1,$(SCRIPTS)/eco.tcl,$(TOP_SETTINGS) $(TOP_ECO) ECO_PASS=1)
+	$(call openroad_stage,$(TOP_DIR),5_3_eco_2,$(SCRIPTS)/eco.tcl,$(TOP_SETTINGS) $(TOP_ECO) ECO_PASS=2)
 
 TOP_FINAL = $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef
 $(TOP_DIR)/stamps/6_final: $(TOP_DIR)/5_3_eco.odb $(TOP_SDC) $(SETUP) $(SCRIPTS)/final.tcl FORCE

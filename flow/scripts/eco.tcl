@@ -1,7 +1,26 @@
 # Last repairs on the routed database, timed on its own extraction
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
-read_db $::env(LEVEL_DIR)/5_2_route.odb
+source $::env(FLOW_DIR)/scripts/wire_steps.tcl
+
+# Passes of this session
+# Without ECO_PASS, one session runs up to ECO_PASSES passes on the routed database. With ECO_PASS,
+# it runs that one pass, on the routed database for the first and on the last pass's database after
+# that. The top runs each pass in a session of its own: once the held route (ECO_ROUTER=held) had
+# put new nets in without the global router seeing them, the second pass's first buffer insertion
+# stopped the session in the global router's callback (grt::GlobalRouter::addDirtyNet).
+if {[info exists ::env(ECO_PASS)]} {
+  set first_pass $::env(ECO_PASS)
+  set max_passes $::env(ECO_PASS)
+} else {
+  set first_pass 1
+  set max_passes $::env(ECO_PASSES)
+}
+if {$first_pass == 1} {
+  read_db $::env(LEVEL_DIR)/5_2_route.odb
+} else {
+  read_db $::env(LEVEL_DIR)/5_3_eco.odb
+}
 set block [ord::get_db_block]
 set report $::env(REPORT_DIR)/5_3_eco
 repair_setup
@@ -91,9 +110,178 @@ proc destroy_wire {net} {
   }
 }
 
-set passes [open $report.passes.rpt w]
-puts $passes [format "%-5s %9s %10s %9s %11s %10s %10s %6s %8s %6s %8s" pass setup_ss tns_ss \
-  hold_ff setup_ends hold_ends slew_cap added resized nets markers]
+# Route of the changed nets in this session
+# Nets that keep their wires are not routed again by the global router and count as blockages, and
+# their guides stay as the first route saved them. The router writes its congestion report only
+# where overflow is left.
+# With wires in the database, the detailed router's first three iterations route only the nets
+# without one, but each still visits every region (18 minutes an iteration on the slice at four
+# threads), and it may rip up kept wires near the new ones. The slice's router stopped in its third
+# iteration on a pin without access point (DRT-1231) of a net whose wire it had kept, so that net's
+# wire goes and the route runs again from the start.
+proc route_in_place {} {
+  set report $::report
+  file delete $report.congestion.rpt
+  global_route -congestion_iterations 50 -congestion_report_file $report.congestion.rpt
+  if {[count_violations $report.congestion.rpt] > 0} {
+    error "eco: global route left overflow, see $report.congestion.rpt"
+  }
+  set route_log $::env(LEVEL_DIR)/5_3_eco_route.log
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -file $route_log [list detailed_route -output_drc $report.drc.rpt \
+        -droute_end_iter 5 -save_guide_updates -verbose 1]} message]} {
+      break
+    }
+    set log [open $route_log]
+    set pin ""
+    regexp {DRT-1231\] Pin (\S+) does not have access point} [read $log] -> pin
+    close $log
+    if {$pin eq "" || [set iterm [$::block findITerm $pin]] eq "NULL" || $attempt == 3} {
+      error "eco: detailed route failed: $message"
+    }
+    puts "eco: clearing [[$iterm getNet] getName] for DRT-1231 on $pin"
+    destroy_wire [$iterm getNet]
+  }
+  file delete $route_log
+  return [detailed_route_num_drvs]
+}
+
+# Route of the changed nets in a session of their own, every other wire held
+# (flow/scripts/eco_route.tcl). The session reads this database's DEF and gives back the new wires
+# as text; a net whose pin had no access point is cleared as well and the session starts again.
+proc route_held {pass} {
+  set def $::env(LEVEL_DIR)/5_3_eco_patched.def
+  set routes $::env(LEVEL_DIR)/5_3_eco_routes.txt
+  for {set attempt 1} {1} {incr attempt} {
+    write_def $def
+    file delete $routes
+    set start [clock seconds]
+    set failed [catch {exec env ECO_DEF=$def ECO_ROUTES=$routes ECO_REPORT=$::report \
+      openroad -no_init -exit $::env(FLOW_DIR)/scripts/eco_route.tcl \
+      > $::env(LEVEL_DIR)/logs/5_3_eco_route_$pass.log 2>@1} message]
+    puts "eco pass $pass: route session [expr {[clock seconds] - $start}] s"
+    if {!$failed} {
+      break
+    }
+    set pin ""
+    if {[file exists $routes.failed]} {
+      set stream [open $routes.failed]
+      set pin [string trim [read $stream]]
+      close $stream
+    }
+    if {$pin eq "" || [set iterm [$::block findITerm $pin]] eq "NULL" || $attempt == 3} {
+      error "eco: route session failed, see $::env(LEVEL_DIR)/logs/5_3_eco_route_$pass.log"
+    }
+    puts "eco: clearing [[$iterm getNet] getName] for DRT-1231 on $pin"
+    destroy_wire [$iterm getNet]
+  }
+  set stream [open $routes]
+  gets $stream line
+  if {![regexp {^# markers (\d+)$} $line -> count]} {
+    error "eco: $routes has no marker count"
+  }
+  set nets 0
+  while {[gets $stream line] >= 0} {
+    lassign $line name steps
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: routed net $name is not in the database"
+    }
+    set_wire_steps $net $steps
+    incr nets
+  }
+  close $stream
+  puts "eco pass $pass: wires of $nets nets put in"
+  file delete $def $routes
+  return $count
+}
+
+# Hold margin of named inputs
+# Flat timing counts the top's key inputs from the mean clock arrival of every register in the flat
+# netlist, the slices' included, which lay up to 12 ps before the top's own mean at SS: the seventh
+# top's key input registers read -13.4 ps of hold at SS there against -1.9 ps in the top's own
+# timing (runs/top_route_7.rst). ECO_INPUT_HOLD names input ports and a margin in ps; each endpoint
+# reached from them below that margin at any corner gets a buffer in front of it for each step of
+# delay it lacks (14 ps at SS, 7 ps at FF for a BUFx2, from below), before the resizer's own hold
+# repair. Their setup is not at stake: the key inputs arrive 400 ps into a 1 ns cycle.
+set hold_step {slow 14.0 typical 10.0 fast 7.0}
+set hold_pads 0
+proc pad_input_hold {patterns margin} {
+  set need {}
+  foreach corner $::corners {
+    set step [dict get $::hold_step $corner]
+    foreach path_end [find_timing_paths -from [get_ports $patterns] -path_delay min \
+        -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+      set pin [get_full_name [$path_end pin]]
+      set slack [expr {[sta::time_sta_ui [$path_end slack]]}]
+      set steps [expr {int(ceil(($margin - $slack) / $step))}]
+      if {![dict exists $need $pin] || $steps > [dict get $need $pin]} {
+        dict set need $pin $steps
+      }
+    }
+  }
+  set added 0
+  dict for {pin steps} $need {
+    for {set i 0} {$i < $steps} {incr i} {
+      set load [get_pins $pin]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name [get_nets -of_objects $load]] \
+        -load_pins $load -buffer_name eco_hold_pad_[incr ::hold_pads]
+      incr added
+    }
+  }
+  return [list [dict size $need] $added]
+}
+
+# Planned nets over a slew or capacitance limit
+# A dont_touch net (the north row's crossings, flow/scripts/crossings.tcl) is not repaired by
+# buffers. The seventh top's two worst crossings had detoured 124 um and 180 um on M2 and M3 near
+# their ends (997 ps of slew); routed again alone with every other wire held, each took one M7 run
+# with under 2 um elsewhere. Such nets are routed again.
+proc planned_nets_over_limits {} {
+  set file $::report.limits.rpt
+  tee -quiet -file $file {report_check_types -max_slew -max_capacitance -violators}
+  set stream [open $file]
+  set found {}
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      set iterm [$::block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]
+          && [lsearch -exact $found [$iterm getNet]] < 0} {
+        lappend found [$iterm getNet]
+      }
+    }
+  }
+  close $stream
+  file delete $file
+  return $found
+}
+
+# Signal nets with a wire above the level's top layer
+proc nets_above_top_layer {} {
+  set top [[[ord::get_db_tech] findLayer $::env(MAX_LAYER)] getRoutingLevel]
+  set found {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach step [wire_steps [$net getWire]] {
+      if {[lindex $step 0] in {path junction short vwire}
+          && [[[ord::get_db_tech] findLayer [lindex $step end-1]] getRoutingLevel] > $top} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}
+
+if {$first_pass == 1} {
+  set passes [open $report.passes.rpt w]
+  puts $passes [format "%-5s %9s %10s %9s %11s %10s %10s %6s %8s %6s %8s" pass setup_ss tns_ss \
+    hold_ff setup_ends hold_ends slew_cap added resized nets markers]
+} else {
+  set passes [open $report.passes.rpt a]
+}
 
 proc report_pass {pass figures added resized nets markers} {
   puts $::passes [format "%-5s %9.1f %10.1f %9.1f %11d %10d %10d %6s %8s %6s %8s" $pass \
@@ -120,24 +308,33 @@ proc count_violations {file} {
 
 extract
 set figures [timing]
-report_pass 0 $figures - - - -
-report_worst_slack -max -digits 1 > $report.before.rpt
-report_worst_slack -min -digits 1 >> $report.before.rpt
-report_check_types -max_slew -max_capacitance -violators >> $report.before.rpt
+if {$first_pass == 1} {
+  report_pass 0 $figures - - - -
+  report_worst_slack -max -digits 1 > $report.before.rpt
+  report_worst_slack -min -digits 1 >> $report.before.rpt
+  report_check_types -max_slew -max_capacitance -violators >> $report.before.rpt
+} else {
+  report_check_types -max_slew -max_capacitance -violators > $report.before_$first_pass.rpt
+}
 
 # Repair passes
 # Each pass repairs on the latest extraction and reroutes only what it changed, while every other
 # wire stays as routed. Passes stop once the extraction is clean or a repair changes nothing.
 # Without a pass, the routing stage's markers stand.
-set markers [open $report.markers.rpt w]
-puts $markers "router markers [count_violations $::env(REPORT_DIR)/5_route.drc.rpt]"
-close $markers
-set max_passes $::env(ECO_PASSES)
-set router_report $::env(REPORT_DIR)/5_route.drc.rpt
-for {set pass 1} {$pass <= $max_passes
-    && ([dict get $figures violated] || [count_violations $router_report] > 0)} {incr pass} {
+if {$first_pass == 1} {
+  set router_report $::env(REPORT_DIR)/5_route.drc.rpt
+  set markers [open $report.markers.rpt w]
+  puts $markers "router markers [count_violations $router_report]"
+  close $markers
+} else {
+  set router_report $report.drc.rpt
+}
+for {set pass $first_pass} {$pass <= $max_passes
+    && ([dict get $figures violated] || [count_violations $router_report] > 0
+      || [llength [nets_above_top_layer]] > 0)} {incr pass} {
   set cells [cell_state]
   set terminals [net_terminals]
+  set planned [planned_nets_over_limits]
 
   # Clock balance on the routed wires, at the top in the first pass
   # The third top's routed register groups lay 40 to 60 ps apart at SS where the tree's estimate
@@ -160,6 +357,10 @@ for {set pass 1} {$pass <= $max_passes
 
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0 -max_passes 5
+  if {[info exists ::env(ECO_INPUT_HOLD)]} {
+    lassign [pad_input_hold {*}$::env(ECO_INPUT_HOLD)] ends pads
+    puts "eco pass $pass: $pads hold buffers on $ends endpoints from $::env(ECO_INPUT_HOLD)"
+  }
   repair_timing -hold -hold_margin 4
 
   # Legalization of the new and resized cells only
@@ -240,6 +441,15 @@ for {set pass 1} {$pass <= $max_passes
       }
     }
   }
+  foreach net $planned {
+    puts "eco pass $pass: [$net getName] is planned and over a limit"
+    destroy_wire $net
+  }
+  # Nets above the level's top layer
+  foreach net [nets_above_top_layer] {
+    puts "eco pass $pass: [$net getName] has wire above $::env(MAX_LAYER)"
+    destroy_wire $net
+  }
   # Nets of the router's last markers
   # The router leaves a few markers between a signal and a supply patch, which the later passes
   # of a full route no longer move. Those signal nets are routed again with the changed ones.
@@ -265,40 +475,11 @@ for {set pass 1} {$pass <= $max_passes
     break
   }
 
-  # Global route of the unrouted nets
-  # Nets that keep their wires are not routed again and count as blockages, and their guides
-  # stay as the first route saved them. The router writes its congestion report only where
-  # overflow is left.
-  file delete $report.congestion.rpt
-  global_route -congestion_iterations 50 -congestion_report_file $report.congestion.rpt
-  if {[count_violations $report.congestion.rpt] > 0} {
-    error "eco: global route left overflow, see $report.congestion.rpt"
+  if {[info exists ::env(ECO_ROUTER)] && $::env(ECO_ROUTER) eq "held"} {
+    set count [route_held $pass]
+  } else {
+    set count [route_in_place]
   }
-
-  # Detailed route
-  # With wires in the database, the router's first three iterations route only the nets without
-  # one, but each still visits every region (18 minutes an iteration on the slice at four
-  # threads). The later ones repair markers near the new wires. The slice's router stopped in its
-  # third iteration on a pin without access point (DRT-1231) of a net whose wire it had kept, so
-  # that net's wire goes and the route runs again from the start.
-  set route_log $::env(LEVEL_DIR)/5_3_eco_route.log
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -file $route_log [list detailed_route -output_drc $report.drc.rpt \
-        -droute_end_iter 5 -save_guide_updates -verbose 1]} message]} {
-      break
-    }
-    set log [open $route_log]
-    set pin ""
-    regexp {DRT-1231\] Pin (\S+) does not have access point} [read $log] -> pin
-    close $log
-    if {$pin eq "" || [set iterm [$block findITerm $pin]] eq "NULL" || $attempt == 3} {
-      error "eco: detailed route failed: $message"
-    }
-    puts "eco: clearing [[$iterm getNet] getName] for DRT-1231 on $pin"
-    destroy_wire [$iterm getNet]
-  }
-  file delete $route_log
-  set count [detailed_route_num_drvs]
   set router_report $report.drc.rpt
   set markers [open $report.markers.rpt w]
   puts $markers "router markers $count"

@@ -1,0 +1,127 @@
+# Wires as text: decode a net's wire into a list of steps with names for layers, vias, rules and
+# terminals, and encode such a list into a wire, in this database or another of the same technology.
+
+proc wire_steps {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set steps {}
+  while {1} {
+    set op [$decoder next]
+    switch -- $op {
+      0 { lappend steps [list path [[$decoder getLayer] getName] [$decoder getWireType]] }
+      1 { lappend steps [list junction [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]] }
+      2 { lappend steps [list short [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]] }
+      3 { lappend steps [list vwire [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]] }
+      4 {
+        set point [$decoder getPoint]
+        lappend steps [list point [$decoder getJunctionId] {*}$point]
+      }
+      5 {
+        set point [lrange [$decoder getPoint_ext] 0 1]
+        lappend steps [list point_ext [$decoder getJunctionId] {*}[$decoder getPoint_ext]]
+      }
+      6 { lappend steps [list via [$decoder getJunctionId] [[$decoder getVia] getName]] }
+      7 { lappend steps [list tech_via [$decoder getJunctionId] [[$decoder getTechVia] getName]] }
+      8 {
+        # A patch is kept as offsets from the last point; its box comes from the wire's shape.
+        set box [[$wire getShape [$decoder getJunctionId]] getBox]
+        lassign $point x y
+        lappend steps [list rect [expr {[$box xMin] - $x}] [expr {[$box yMin] - $y}] \
+          [expr {[$box xMax] - $x}] [expr {[$box yMax] - $y}]]
+      }
+      9 { lappend steps [list iterm [[$decoder getITerm] getName]] }
+      10 { lappend steps [list bterm [[$decoder getBTerm] getName]] }
+      11 { lappend steps [list rule [[[$decoder getRule] getNonDefaultRule] getName]] }
+      12 { break }
+      default { error "wire_steps: opcode $op" }
+    }
+  }
+  return $steps
+}
+
+proc set_wire_steps {net steps} {
+  set block [$net getBlock]
+  set tech [[$block getDataBase] getTech]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set ids [dict create]
+  set count [llength $steps]
+  for {set i 0} {$i < $count} {incr i} {
+    set step [lindex $steps $i]
+    set kind [lindex $step 0]
+    if {$kind in {path junction short vwire}} {
+      set rule ""
+      set next [lindex $steps [expr {$i + 1}]]
+      if {[lindex $next 0] eq "rule"} {
+        set layer [$tech findLayer [lindex $step end-1]]
+        set rule [[$block findNonDefaultRule [lindex $next 1]] getLayerRule $layer]
+      }
+    }
+    switch -- $kind {
+      path {
+        lassign $step - layer type
+        if {$rule ne ""} {
+          $encoder newPath [$tech findLayer $layer] $type $rule
+        } else {
+          $encoder newPath [$tech findLayer $layer] $type
+        }
+      }
+      junction {
+        lassign $step - junction layer type
+        if {$rule ne ""} {
+          $encoder newPath [dict get $ids $junction] $type $rule
+        } else {
+          $encoder newPath [dict get $ids $junction] $type
+        }
+      }
+      short {
+        lassign $step - junction layer type
+        if {$rule ne ""} {
+          $encoder newPathShort [dict get $ids $junction] [$tech findLayer $layer] $type $rule
+        } else {
+          $encoder newPathShort [dict get $ids $junction] [$tech findLayer $layer] $type
+        }
+      }
+      vwire {
+        lassign $step - junction layer type
+        if {$rule ne ""} {
+          $encoder newPathVirtualWire [dict get $ids $junction] [$tech findLayer $layer] $type $rule
+        } else {
+          $encoder newPathVirtualWire [dict get $ids $junction] [$tech findLayer $layer] $type
+        }
+      }
+      point {
+        lassign $step - id x y
+        dict set ids $id [$encoder addPoint $x $y]
+      }
+      point_ext {
+        lassign $step - id x y ext
+        dict set ids $id [$encoder addPoint $x $y $ext]
+      }
+      via {
+        dict set ids [lindex $step 1] [$encoder addVia [$block findVia [lindex $step 2]]]
+      }
+      tech_via {
+        dict set ids [lindex $step 1] [$encoder addTechVia [$tech findVia [lindex $step 2]]]
+      }
+      rect {
+        $encoder addRect {*}[lrange $step 1 4]
+      }
+      iterm {
+        $encoder addITerm [$block findITerm [lindex $step 1]]
+      }
+      bterm {
+        $encoder addBTerm [$block findBTerm [lindex $step 1]]
+      }
+      rule {
+      }
+      default {
+        error "set_wire_steps: step $kind"
+      }
+    }
+  }
+  $encoder end
+}

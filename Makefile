@@ -218,7 +218,7 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/stamps/5_route
 TOP_ECO = ECO_PASSES=2 ECO_ROUTER=held ECO_INPUT_HOLD="key_* 16" CROSSINGS=$(SCRIPTS)/crossings.tcl \
 	CLOCK_BALANCE=12
 $(TOP_DIR)/stamps/5_3_eco: $(TOP_DIR)/5_2_route.odb $(TOP_SDC) $(SETUP) $(ECO_SCRIPTS) \
-		$(SCRIPTS)/crossings.tcl $(SCRIPTS)/clock_balance.tcl FORCE
+		$(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/crossings.tcl $(SCRIPTS)/clock_balance.tcl FORCE
 	$(call stamp,$(TOP_SETTINGS) $(TOP_ECO))
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/stamps/5_3_eco
 	$(call openroad_stage,$(TOP_DIR),5_3_eco_1,$(SCRIPTS)/eco.tcl,$(TOP_SETTINGS) $(TOP_ECO) ECO_PASS=1)

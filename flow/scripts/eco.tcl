@@ -23,6 +23,19 @@ if {$first_pass == 1} {
 }
 set block [ord::get_db_block]
 set report $::env(REPORT_DIR)/5_3_eco
+
+# With the held route, this session routes nothing, and the route stage's guides go. The top's
+# second pass stopped in the global router's callback (grt::GlobalRouter::addDirtyNet) on its first
+# buffer, which went onto a net of the first pass's; that net had no guide where the others had the
+# route stage's. Which of the two (no guide, or a net made in an earlier session) the callback trips
+# on was not found, so both are avoided: no net has a guide here, and a later pass buffers ahead of
+# the earlier one's buffers (pad_input_hold).
+set held_route [expr {[info exists ::env(ECO_ROUTER)] && $::env(ECO_ROUTER) eq "held"}]
+if {$held_route} {
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
+}
 repair_setup
 set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(MAX_LAYER) 0.25
 set_macro_extension 2
@@ -196,42 +209,6 @@ proc route_held {pass} {
   return $count
 }
 
-# Hold margin of named inputs
-# Flat timing counts the top's key inputs from the mean clock arrival of every register in the flat
-# netlist, the slices' included, which lay up to 12 ps before the top's own mean at SS: the seventh
-# top's key input registers read -13.4 ps of hold at SS there against -1.9 ps in the top's own
-# timing (runs/top_route_7.rst). ECO_INPUT_HOLD names input ports and a margin in ps; each endpoint
-# reached from them below that margin at any corner gets a buffer in front of it for each step of
-# delay it lacks (14 ps at SS, 7 ps at FF for a BUFx2, from below), before the resizer's own hold
-# repair. Their setup is not at stake: the key inputs arrive 400 ps into a 1 ns cycle.
-set hold_step {slow 14.0 typical 10.0 fast 7.0}
-set hold_pads 0
-proc pad_input_hold {patterns margin} {
-  set need {}
-  foreach corner $::corners {
-    set step [dict get $::hold_step $corner]
-    foreach path_end [find_timing_paths -from [get_ports $patterns] -path_delay min \
-        -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
-      set pin [get_full_name [$path_end pin]]
-      set slack [expr {[sta::time_sta_ui [$path_end slack]]}]
-      set steps [expr {int(ceil(($margin - $slack) / $step))}]
-      if {![dict exists $need $pin] || $steps > [dict get $need $pin]} {
-        dict set need $pin $steps
-      }
-    }
-  }
-  set added 0
-  dict for {pin steps} $need {
-    for {set i 0} {$i < $steps} {incr i} {
-      set load [get_pins $pin]
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name [get_nets -of_objects $load]] \
-        -load_pins $load -buffer_name eco_hold_pad_[incr ::hold_pads]
-      incr added
-    }
-  }
-  return [list [dict size $need] $added]
-}
-
 # Planned nets over a slew or capacitance limit
 # A dont_touch net (the north row's crossings, flow/scripts/crossings.tcl) is not repaired by
 # buffers. The seventh top's two worst crossings had detoured 124 um and 180 um on M2 and M3 near
@@ -358,6 +335,7 @@ for {set pass $first_pass} {$pass <= $max_passes
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0 -max_passes 5
   if {[info exists ::env(ECO_INPUT_HOLD)]} {
+    source $::env(FLOW_DIR)/scripts/eco_hold.tcl
     lassign [pad_input_hold {*}$::env(ECO_INPUT_HOLD)] ends pads
     puts "eco pass $pass: $pads hold buffers on $ends endpoints from $::env(ECO_INPUT_HOLD)"
   }
@@ -475,7 +453,7 @@ for {set pass $first_pass} {$pass <= $max_passes
     break
   }
 
-  if {[info exists ::env(ECO_ROUTER)] && $::env(ECO_ROUTER) eq "held"} {
+  if {$held_route} {
     set count [route_held $pass]
   } else {
     set count [route_in_place]
@@ -495,4 +473,8 @@ global_connect
 check_placement -verbose
 
 write_db $::env(LEVEL_DIR)/5_3_eco.odb
+if {[info exists ::env(ECO_PASS)]} {
+  # Each pass's database stays, so that a later pass can start again from it.
+  file copy -force $::env(LEVEL_DIR)/5_3_eco.odb $::env(LEVEL_DIR)/5_3_eco_$::env(ECO_PASS).odb
+}
 file delete $spef

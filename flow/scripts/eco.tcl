@@ -332,13 +332,16 @@ for {set pass $first_pass} {$pass <= $max_passes
     close $balance
   }
 
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0 -max_passes 5
+  # The key inputs' hold buffers go in before the resizer's repairs: put in after them, the top's
+  # second pass stopped on the first one in the global router's callback
+  # (grt::GlobalRouter::addDirtyNet), and put in first, it did not.
   if {[info exists ::env(ECO_INPUT_HOLD)]} {
     source $::env(FLOW_DIR)/scripts/eco_hold.tcl
     lassign [pad_input_hold {*}$::env(ECO_INPUT_HOLD)] ends pads
     puts "eco pass $pass: $pads hold buffers on $ends endpoints from $::env(ECO_INPUT_HOLD)"
   }
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0 -max_passes 5
   repair_timing -hold -hold_margin 4
 
   # Legalization of the new and resized cells only

@@ -81,6 +81,11 @@ if {[file exists $report.congestion.rpt] && [file size $report.congestion.rpt] >
 # which clears that pin's net as well and starts this session again.
 file delete $::env(ECO_ROUTES).failed
 set log $::env(ECO_ROUTES).log
+# The top's global route may use M8 (flow/scripts/crossings.tcl gives it no track there), and the
+# detailed router takes its top layer from the same setting: the seventh top's first held route put
+# three nets on M8. The detailed route stops at the level's top layer.
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_LAYER)
 if {[catch {tee -file $log [list detailed_route -output_drc $report.drc.rpt -droute_end_iter 8 \
     -verbose 1]} message]} {
   set stream [open $log]

@@ -31,6 +31,7 @@ set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 set held 0
+set patches 0
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {[$net isSpecial] || $wire eq "NULL"} {
@@ -57,6 +58,24 @@ foreach net [$block getNets] {
       }
     }
   }
+  # Patches, which the path iterator leaves out, sit on their path's layer at offsets from the
+  # last point.
+  foreach step [wire_steps $wire] {
+    switch -- [lindex $step 0] {
+      path - junction - short - vwire {
+        set layer [[ord::get_db_tech] findLayer [lindex $step end-1]]
+      }
+      point - point_ext {
+        lassign [lrange $step 2 3] x y
+      }
+      rect {
+        lassign [lrange $step 1 4] x1 y1 x2 y2
+        odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] \
+          [expr {$y + $y2}] NONE
+        incr patches
+      }
+    }
+  }
   odb::dbWire_destroy $wire
   $net setSpecial
   incr held
@@ -67,7 +86,7 @@ foreach net [$block getNets] {
     lappend routed $net
   }
 }
-puts "eco route: $held nets held, [llength $routed] to route"
+puts "eco route: $held nets held with $patches patches, [llength $routed] to route"
 
 # Global route of the changed nets; the router writes its congestion report only where overflow
 # is left.

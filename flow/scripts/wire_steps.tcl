@@ -12,22 +12,15 @@ proc wire_steps {wire} {
       1 { lappend steps [list junction [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]] }
       2 { lappend steps [list short [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]] }
       3 { lappend steps [list vwire [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]] }
-      4 {
-        set point [$decoder getPoint]
-        lappend steps [list point [$decoder getJunctionId] {*}$point]
-      }
-      5 {
-        set point [lrange [$decoder getPoint_ext] 0 1]
-        lappend steps [list point_ext [$decoder getJunctionId] {*}[$decoder getPoint_ext]]
-      }
+      4 { lappend steps [list point [$decoder getJunctionId] {*}[$decoder getPoint]] }
+      5 { lappend steps [list point_ext [$decoder getJunctionId] {*}[$decoder getPoint_ext]] }
       6 { lappend steps [list via [$decoder getJunctionId] [[$decoder getVia] getName]] }
       7 { lappend steps [list tech_via [$decoder getJunctionId] [[$decoder getTechVia] getName]] }
       8 {
-        # A patch is kept as offsets from the last point; its box comes from the wire's shape.
-        set box [[$wire getShape [$decoder getJunctionId]] getBox]
-        lassign $point x y
-        lappend steps [list rect [expr {[$box xMin] - $x}] [expr {[$box yMin] - $y}] \
-          [expr {[$box xMax] - $x}] [expr {[$box yMax] - $y}]]
+        # A patch's four offsets from the last point lie in the wire's data; the decoder's getRect
+        # takes references, and the wire's getShape gives an empty box for a patch.
+        set id [$decoder getJunctionId]
+        lappend steps [list rect {*}[lmap i {0 1 2 3} {$wire getData [expr {$id + $i}]}]]
       }
       9 { lappend steps [list iterm [[$decoder getITerm] getName]] }
       10 { lappend steps [list bterm [[$decoder getBTerm] getName]] }

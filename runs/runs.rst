@@ -253,3 +253,14 @@ the standard-cell and macro area over the core. The record beside each row gives
      - 3
      - not read
      - top_route_7.rst
+   * - top-eco-7
+     - e3a1807
+     - top
+     - seventh route, ECO with held wires (2 passes), extracted, sign-off
+     - +17.8
+     - 0.0
+     - +4.2
+     - 0
+     - 152 (corner spacing)
+     - not read
+     - top_eco_7.rst

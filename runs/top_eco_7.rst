@@ -179,8 +179,10 @@ The routing group's 152 Corner Spacing markers all lie in the spine (y 227 um to
 nets such as ``_00125_`` and ``_02728_`` at 842.8 um, 235.2 um. The held route's own report ended
 with no marker, and the route stage's check of the same region had none of this kind; the held
 route reads the kept wires as special shapes, so the detailed router seems not to keep corner
-spacing against them. This was not confirmed, and which side of each pair the ECO routed was not
-listed. The next step is to route the marker nets again in a pass whose kept wires stay regular
+spacing against them. This was not confirmed. Comparing each marker's two nets with the route stage's
+database: in 140 markers one net's wire was changed by the ECO and the other kept, in 3 both were
+changed, and in 9 neither net's wire changed (these were not looked at further; a new cell beside
+them may be the cause). The next step is to route the marker nets again in a pass whose kept wires stay regular
 nets within a window round the markers, or to check the put-back database with the router's own
 checker inside the ECO, so that its passes see these markers.
 

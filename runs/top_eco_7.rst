@@ -145,9 +145,8 @@ Sign-off
 
 ``signoff run signoff/pce_top.toml -j 12 --record`` (signoff 1.6d, build/signoff/pce_top), whole,
 on this database and slice route-5's views, after the slice's own whole run on the same GDS
-(SIGNOFF PASS, 29 checks, 30 minutes). Every group but the deck's DRC had reported after 42
-minutes; the DRC, in 931 windows, had done about 400 after 50 minutes and had not finished when
-this record was written.
+(SIGNOFF PASS, 29 checks, 30 minutes). It took 57 minutes and ended ``SIGNOFF FAIL pce_top (not
+signed off): 24 passed; failed: drc, slack; open: routing, ir, electrical``.
 
 .. code-block:: text
 
@@ -161,6 +160,11 @@ this record was written.
    PASS  clocks       16 of 16 items passed
    OPEN  ir           1 of 2 items passed
            fail drop/VSS: 2.3603 % (at most 1.5), 16.5 mV at u_slice2 (619.328, 323.438)
+   FAIL  drc          3 of 7 items passed
+           fail rule/M2.S.6: 9 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+           fail rule/M3.S.6: 139 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+           fail rule/V7.S.1-2-3: 14 of 'Min. spacing between V7 : 45nm' at (842.71, 254.09) ...
+           fail rule/V7.W.1: 8 of 'Min. width of V7 : 32nm' at (842.67, 254.09) ...
    OPEN  routing      5 of 9 items passed
            fail rules/Corner_Spacing/M2: 9
            fail rules/Corner_Spacing/M3: 139
@@ -168,7 +172,9 @@ this record was written.
            fail rules/Corner_Spacing/M5: 2
 
 bench, coverage, gatesim, mutants, crossings, equiv, design, structure, size, lock, placement,
-parasitics, corners, constrained, exceptions, sdc, grid and macros passed. Worst slack from the
+parasitics, corners, constrained, exceptions, sdc, grid, macros, levels and goals passed; the run
+wrote its figures to runs/signoff.csv (power 535.7 mW). The deck's two V7 rules sit at one place
+and were not looked at; the deck had not run on a top since the fifth. Worst slack from the
 run's reports, in both modes: setup +17.8 ps at SS, +185.5 ps at TT, +259.4 ps at FF; hold
 +19.0 ps at SS, +12.1 ps at TT, +4.2 ps at FF. The slack group's only failure is its pending row,
 now removed. The IR group, tried again as the 'tool:' row asks with the slices' power now in it,

@@ -28,8 +28,8 @@ corner, the clock limits and lvs in sign-off, and misses slew on 3 spine repeate
 against 320 ps), the router's corner-spacing rule at 152 places where the ECO's new wires meet
 held ones, and IR as sign-off's solver reads it. Flat timing finds
 every slice port budget met in all eight placements and misses the top's own hold on two key
-inputs by up to 1.5 ps at SS. The deck's DRC of this top was still running when these figures were
-written. Every timing figure rests on the abstract SRAM views, and so does every power and IR
+inputs by up to 1.5 ps at SS. Its whole run ends SIGNOFF FAIL on the deck's DRC (the same corner
+spacing, and two V7 rules at one place) and on the slack group's stale pending row, since removed. Every timing figure rests on the abstract SRAM views, and so does every power and IR
 figure, so they are estimates.
 
 | Target | Specification | Measured | Run, commit |
@@ -46,7 +46,7 @@ figure, so they are estimates.
 | Hold at SS, TT and FF, top | slack >= 0 | met in both modes at every corner; +4.2 ps at FF, +12.1 ps at TT, +19.0 ps at SS (-6.4 ps at FF before the ECO) | top-eco-7, e3a1807 (same run) |
 | Slew, top | at most 320 ps | **3 pins over** at SS (2 at TT): repeaters of the key broadcast along the spine, `wire9286/A` at 351.4 ps, `wire9276/A` 351.1 ps, `wire9256/A` 323.6 ps (the crossings' 997 ps is repaired) | top-eco-7, e3a1807 (same run) |
 | Clocks, top | slew at most 60 ps at TT, port skew at most 50 ps | passes (32.0 ps and 11.6 ps before the ECO) | top-eco-7, e3a1807 (same run) |
-| Routing, top | no DRC marker | **152 Corner Spacing markers** of the router's rules in the spine, where the ECO's new wires meet held ones (the held route's own check saw none); no net above M7; the deck's DRC had not finished | top-eco-7, e3a1807 (same run) |
+| Routing, top | no DRC marker | **152 Corner Spacing markers** of the router's rules in the spine, where the ECO's new wires meet held ones (the held route's own check saw none); no net above M7; the deck's DRC finds the same corner spacing (M2.S.6 9, M3.S.6 139) and two V7 rules at one place (22 items) | top-eco-7, e3a1807 (same run) |
 | Flat timing and port budgets in all eight placements | no boundary path beyond its budget | **fails** with 1 item (5 before the ECO): the top's own hold on two key inputs, -1.5 ps and -0.2 ps at SS; every slice port budget is met | `make flat-timing` on top-eco-7 and slice route-5, e3a1807 (runs/flat_timing.rst) |
 | Scan shift through all 34 chains | every chain shifts | passes | `make check-scan-shift` on top-eco-7 and slice route-5, e3a1807 |
 | SLVT share | at most 28% of cells | 5.7% over both levels | `make check-slvt` on top-eco-7 and slice route-5, e3a1807 |
@@ -113,7 +113,9 @@ Open (each miss is listed in `signoff/pending`):
   ones. The held route reads the kept wires as special shapes, and its own check ended with no
   marker, so the rule seems not to be kept against special shapes there (not confirmed). The
   route stage's 3 markers and its net on M8 are gone.
-- The deck's DRC on the seventh top after its ECO had not finished when these figures were written.
+- The deck's DRC on the seventh top after its ECO: the routing group's corner spacing again
+  (M2.S.6 at 9 places, M3.S.6 at 139) and V7.S.1-2-3 and V7.W.1 at one place (842.7 um, 254.1 um),
+  not yet looked at.
 - The slice's ECO stamp predates the last changes to the ECO scripts, which act only with the
   top's settings (the slice's ECO gave the same database byte for byte twice); the next make
   runs the slice's ECO once more.

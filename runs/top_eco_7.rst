@@ -173,8 +173,11 @@ signed off): 24 passed; failed: drc, slack; open: routing, ir, electrical``.
 
 bench, coverage, gatesim, mutants, crossings, equiv, design, structure, size, lock, placement,
 parasitics, corners, constrained, exceptions, sdc, grid, macros, levels and goals passed; the run
-wrote its figures to runs/signoff.csv (power 535.7 mW). The deck's two V7 rules sit at one place
-and were not looked at; the deck had not run on a top since the fifth. Worst slack from the
+wrote its figures to runs/signoff.csv (power 535.7 mW). The deck's two V7 rules sit at one place,
+842.7 um, 254.1 um, where the top's VDD grid has two M7-to-M8 via arrays on one crossing
+(``via7_8_288_1600_21_4_78_78`` and ``via7_8_120_184_2_1_114_114``, with a VIA56 and a via6_7
+under the second): a fault of the grid (flow/scripts/pdn_top.tcl), which the ECO does not touch.
+The deck had not run on a top since the fifth, whose DRC verdict was not recorded. Worst slack from the
 run's reports, in both modes: setup +17.8 ps at SS, +185.5 ps at TT, +259.4 ps at FF; hold
 +19.0 ps at SS, +12.1 ps at TT, +4.2 ps at FF. The slack group's only failure is its pending row,
 now removed. The IR group, tried again as the 'tool:' row asks with the slices' power now in it,

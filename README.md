@@ -115,7 +115,8 @@ Open (each miss is listed in `signoff/pending`):
   route stage's 3 markers and its net on M8 are gone.
 - The deck's DRC on the seventh top after its ECO: the routing group's corner spacing again
   (M2.S.6 at 9 places, M3.S.6 at 139) and V7.S.1-2-3 and V7.W.1 at one place (842.7 um, 254.1 um),
-  not yet looked at.
+  where the top's VDD grid puts two M7-to-M8 via arrays on one crossing (flow/scripts/pdn_top.tcl;
+  the grid has not changed since the fifth top, whose DRC verdict was not recorded).
 - The slice's ECO stamp predates the last changes to the ECO scripts, which act only with the
   top's settings (the slice's ECO gave the same database byte for byte twice); the next make
   runs the slice's ECO once more.

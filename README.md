@@ -45,7 +45,7 @@ figure, so they are estimates.
 | Setup at SS, 5% OCV, top | slack >= 0 | met in both modes at every corner; **+17.8 ps** at SS (+12.5 ps before the ECO) | top-eco-7, e3a1807 (whole `signoff run`, build/signoff/pce_top) |
 | Hold at SS, TT and FF, top | slack >= 0 | met in both modes at every corner; +4.2 ps at FF, +12.1 ps at TT, +19.0 ps at SS (-6.4 ps at FF before the ECO) | top-eco-7, e3a1807 (same run) |
 | Slew, top | at most 320 ps | **3 pins over** at SS (2 at TT): repeaters of the key broadcast along the spine, `wire9286/A` at 351.4 ps, `wire9276/A` 351.1 ps, `wire9256/A` 323.6 ps (the crossings' 997 ps is repaired) | top-eco-7, e3a1807 (same run) |
-| Clocks, top | slew at most 60 ps at TT, port skew at most 50 ps on `clk` | clock slew 31.9 ps at TT; port skew on `clk` 15.6 ps at SS (`reg_clk`, 10 MHz: 126.4 ps against its 500 ps) | top-eco-7, e3a1807 (same run) |
+| Clocks, top | slew at most 60 ps at TT, port skew at most 50 ps on `clk` | clock slew 31.9 ps at TT; port skew on `clk` 15.6 ps at SS (`reg_clk`, 100 MHz: 126.4 ps against its 500 ps) | top-eco-7, e3a1807 (same run) |
 | Routing, top | no DRC marker | **152 Corner Spacing markers** of the router's rules in the spine, where the ECO's new wires meet held ones (the held route's own check saw none); no net above M7; the deck's DRC finds the same corner spacing (M2.S.6 9, M3.S.6 139) and two V7 rules at one place (22 items) | top-eco-7, e3a1807 (same run) |
 | Flat timing and port budgets in all eight placements | no boundary path beyond its budget | **fails** with 1 item (5 before the ECO): the top's own hold on two key inputs, -1.5 ps and -0.2 ps at SS; every slice port budget is met | `make flat-timing` on top-eco-7 and slice route-5, e3a1807 (runs/flat_timing.rst) |
 | Scan shift through all 34 chains | every chain shifts | passes | `make check-scan-shift` on top-eco-7 and slice route-5, e3a1807 |

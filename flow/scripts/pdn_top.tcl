@@ -80,6 +80,68 @@ add_pdn_connect -grid slices -layers {M7 M8} -cut_pitch 0.078
 
 pdngen
 
+# One M7-to-M8 array a crossing
+# Where a spine M5 strap ends under the M8 strap that runs along a slice's edge, and a slice M7
+# strap of the same net starts on that M8 strap, pdngen puts the core grid's M5-to-M8 stack and the
+# slices' M7-to-M8 array on one crossing: the seventh top's VDD grid did so at 842.7 um, 254.1 um,
+# and the deck found V7.S.1-2-3 and V7.W.1 there. The stack's M7 pad lies on the M7 strap, which
+# the larger array already joins to M8, so the smaller array of such a pair goes.
+proc via_arrays_on_layer {net bottom} {
+  set arrays {}
+  foreach wire [$net getSWires] {
+    foreach shape [$wire getWires] {
+      if {[$shape isVia] && [$shape getBlockVia] ne "NULL"
+          && [[[$shape getBlockVia] getBottomLayer] getName] eq $bottom} {
+        lappend arrays $shape
+      }
+    }
+  }
+  return [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $arrays]
+}
+proc via_array_clashes {arrays gap} {
+  # Pairs of arrays whose boxes lie closer than the cut layer's spacing, by a sweep along x
+  set clashes {}
+  set count [llength $arrays]
+  for {set i 0} {$i < $count} {incr i} {
+    set a [lindex $arrays $i]
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      set b [lindex $arrays $j]
+      if {[$b xMin] >= [$a xMax] + $gap} {
+        break
+      }
+      if {[$b yMin] < [$a yMax] + $gap && [$a yMin] < [$b yMax] + $gap} {
+        lappend clashes [list $a $b]
+      }
+    }
+  }
+  return $clashes
+}
+set v7_gap [expr {round(0.045 * [$block getDbUnitsPerMicron])}]
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set removed 0
+  set gone {}
+  foreach pair [via_array_clashes [via_arrays_on_layer $net M7] $v7_gap] {
+    lassign $pair a b
+    if {$a in $gone || $b in $gone} {
+      continue
+    }
+    set area_a [expr {([$a xMax] - [$a xMin]) * ([$a yMax] - [$a yMin])}]
+    set area_b [expr {([$b xMax] - [$b xMin]) * ([$b yMax] - [$b yMin])}]
+    set smaller [expr {$area_a < $area_b ? $a : $b}]
+    puts "pdn: $name [[$smaller getBlockVia] getName] at\
+      [ord::dbu_to_microns [$smaller xMin]] [ord::dbu_to_microns [$smaller yMin]] um removed"
+    lappend gone $smaller
+    odb::dbSBox_destroy $smaller
+    incr removed
+  }
+  set left [llength [via_array_clashes [via_arrays_on_layer $net M7] $v7_gap]]
+  if {$left > 0} {
+    error "pdn: $name has $left pairs of M7-to-M8 arrays within the cut spacing"
+  }
+  puts "pdn: $name $removed M7-to-M8 arrays removed from shared crossings"
+}
+
 # Slice pin contacts
 # Every M6 pin of a slice must be joined at least once for each M7 pitch of its length, wherever
 # the slice's own grid puts its pins.

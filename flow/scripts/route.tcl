@@ -70,6 +70,11 @@ if {$overflow > 0} {
 # Detailed route
 # The first full run fell from 6,985 markers to 37 in four iterations and then held 24 through
 # seven more, at three to six minutes each, so the router stops after the fifth.
+# The top's global route may reach M8 (flow/scripts/crossings.tcl gives it no track there), and the
+# detailed router takes its top layer from the same setting: the seventh top's route left one net
+# on M8. The detailed route stops at the level's top layer.
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_LAYER)
 set_thread_count $::env(THREADS)
 detailed_route -output_drc $report.drc.rpt -droute_end_iter 5 -save_guide_updates -verbose 1
 

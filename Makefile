@@ -212,10 +212,11 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/stamps/5_route
 	$(call openroad_stage,$(TOP_DIR),5_route,$(SCRIPTS)/route.tcl,$(TOP_SETTINGS) $(TOP_ROUTE))
 
 # The top's ECO balances its register groups on the routed wires first (12 ps tolerance) and
-# takes a second pass for what the first leaves, each pass in a session of its own. It routes the changed nets in a session of their
-# own with every other wire held (flow/scripts/eco_route.tcl), and repairs the key inputs' hold to
-# 16 ps, the margin that flat timing's earlier reference needs (flow/scripts/eco.tcl).
-TOP_ECO = ECO_PASSES=2 ECO_ROUTER=held ECO_INPUT_HOLD="key_* 16" CROSSINGS=$(SCRIPTS)/crossings.tcl \
+# takes a second pass for what the first leaves, each pass in a session of its own. It routes the
+# changed nets in a session of their own with every other wire held (flow/scripts/eco_route.tcl),
+# and pads the key inputs' hold to 22 ps. Flat timing counts the key inputs from an earlier clock
+# reference and read the seventh top, padded to 16 ps, at -1.5 ps, so 22 ps leaves it about 4 ps.
+TOP_ECO = ECO_PASSES=2 ECO_ROUTER=held ECO_INPUT_HOLD="key_* 22" CROSSINGS=$(SCRIPTS)/crossings.tcl \
 	CLOCK_BALANCE=12
 $(TOP_DIR)/stamps/5_3_eco: $(TOP_DIR)/5_2_route.odb $(TOP_SDC) $(SETUP) $(ECO_SCRIPTS) \
 		$(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/crossings.tcl $(SCRIPTS)/clock_balance.tcl FORCE

@@ -118,7 +118,7 @@ $(SLICE_DIR)/pce_slice_placed.png: $(SLICE_DIR)/stamps/image
 	$(PYTHON_EXE) $(SCRIPTS)/layout_image.py $(SLICE_DIR)/4_place.def $@
 
 $(SLICE_DIR)/stamps/5_cts: $(SLICE_DIR)/4_place.odb $(SLICE_SDC) $(SETUP) $(SCRIPTS)/cts.tcl \
-		$(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/scan_chains.tcl FORCE
+		$(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/scan_chains.tcl FORCE
 	$(call stamp,$(SLICE_SETTINGS))
 $(SLICE_DIR)/5_cts.odb: $(SLICE_DIR)/stamps/5_cts
 	$(call openroad_stage,$(SLICE_DIR),5_cts,$(SCRIPTS)/cts.tcl,$(SLICE_SETTINGS))

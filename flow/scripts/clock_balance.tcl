@@ -1,6 +1,37 @@
 # Clock balance of the top's register groups against the slices
 # Shared by the tree stage, which balances on the tree's wire estimate, and the ECO, which
-# balances again on the routed database's extraction.
+# balances again on the routed database's extraction. The slice's tree stage takes the delay
+# chains from here as well.
+
+# Delay chain ahead of a clock pin
+# The BUFx2 cells stand between the pin and its net, at the pin's cell unless a location is given.
+# Each is named by the prefix and the next number of the named global count.
+proc delay_chain {pin count prefix counter {location ""}} {
+  upvar #0 $counter number
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  if {$location eq ""} {
+    set location [[$pin getInst] getLocation]
+  }
+  lassign $location x y
+  set net [$pin getNet]
+  for {set index 0} {$index < $count} {incr index} {
+    set name $prefix$number
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+    incr number
+  }
+  if {$count > 0} {
+    $pin disconnect
+    $pin connect $net
+  }
+}
 
 # Slice insertion delays at SS and FF
 # Each view file gives the mean clock arrival at the slice's registers against the slew at its
@@ -275,7 +306,6 @@ proc balance_routed_groups {tolerance} {
     [dict get $slice_means slow] [dict get $slice_means fast]]]
   lappend lines [format "%-24s %9s %8s %8s %8s %8s %6s" group registers "SS mean" offset \
     "FF mean" offset change]
-  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   set added 0
   set removed 0
   foreach key [lsort [array names times *,slow]] {
@@ -348,23 +378,8 @@ proc balance_routed_groups {tolerance} {
         incr removed
       }
     } elseif {$best > 0} {
-      set net [$input getNet]
-      lassign [$group getLocation] x y
-      for {set index 0} {$index < $best} {incr index} {
-        set buffer_name "clock_balance_delay_$::balance_delay_count"
-        set buffer [odb::dbInst_create $block $delay_master $buffer_name]
-        set output [odb::dbNet_create $block "${buffer_name}_net"]
-        $output setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set net $output
-        incr ::balance_delay_count
-        incr added
-      }
-      $input disconnect
-      $input connect $net
+      delay_chain $input $best clock_balance_delay_ balance_delay_count
+      incr added $best
     }
   }
   lappend lines "delay buffers added $added, removed $removed"

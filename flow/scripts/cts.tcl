@@ -1,6 +1,7 @@
 # Scan chains, clock tree and timing repair after the tree
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
+source $::env(FLOW_DIR)/scripts/clock_balance.tcl
 read_db $::env(LEVEL_DIR)/4_place.odb
 set block [ord::get_db_block]
 source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
@@ -228,7 +229,6 @@ foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
 }
 puts "port registers: [dict size $port_registers]"
 
-set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set delay_step 20.0
 set delay_count 0
 for {set pass 0} {$pass < 2} {incr pass} {
@@ -256,24 +256,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     } else {
       set buffers [expr {int(($target - $mean) / $delay_step)}]
     }
-    set net [$head getNet]
-    lassign [$head getAvgXY] found x y
-    for {set index 0} {$index < $buffers} {incr index} {
-      set name "clock_delay_${delay_count}"
-      set buffer [odb::dbInst_create $block $delay_buffer $name]
-      set output [odb::dbNet_create $block "${name}_net"]
-      $output setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $output
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set net $output
-      incr delay_count
-    }
-    if {$buffers > 0} {
-      $head disconnect
-      $head connect $net
-    }
+    delay_chain $head $buffers clock_delay_ delay_count [lrange [$head getAvgXY] 1 2]
   }
   detailed_placement
 }

@@ -539,28 +539,7 @@ proc delay_count {arrival target} {
   }
   return $best
 }
-set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set delay_count 0
-proc delay_chain {iterm count} {
-  set net [$iterm getNet]
-  lassign [[$iterm getInst] getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
-    set name "clock_delay_$::delay_count"
-    set buffer [odb::dbInst_create $::block $::delay_buffer $name]
-    set output [odb::dbNet_create $::block "${name}_net"]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net $output
-    incr ::delay_count
-  }
-  if {$count > 0} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -620,7 +599,7 @@ proc balance {shared} {
     set entries [dict get $counts $family]
     if {$shared} {
       set common [least $entries]
-      delay_chain $root $common
+      delay_chain $root $common clock_delay_ delay_count
       set entries [reduced $entries $common]
     }
     if {$shared && $family ne "slice"} {
@@ -631,13 +610,14 @@ proc balance {shared} {
       set entries {}
       dict for {segment tap_entries} $by_tap {
         set common [least $tap_entries]
-        delay_chain [[net_driver [dict get $::taps $family $segment]] findITerm A] $common
+        delay_chain [[net_driver [dict get $::taps $family $segment]] findITerm A] $common \
+          clock_delay_ delay_count
         lappend entries {*}[reduced $tap_entries $common]
       }
     }
     foreach entry $entries {
       lassign $entry index count
-      delay_chain [lindex $::groups $index 1] $count
+      delay_chain [lindex $::groups $index 1] $count clock_delay_ delay_count
     }
   }
   detailed_placement

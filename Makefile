@@ -118,7 +118,8 @@ $(SLICE_DIR)/pce_slice_placed.png: $(SLICE_DIR)/stamps/image
 	$(PYTHON_EXE) $(SCRIPTS)/layout_image.py $(SLICE_DIR)/4_place.def $@
 
 $(SLICE_DIR)/stamps/5_cts: $(SLICE_DIR)/4_place.odb $(SLICE_SDC) $(SETUP) $(SCRIPTS)/cts.tcl \
-		$(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/scan_chains.tcl FORCE
+		$(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/cts_reports.tcl \
+		$(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/scan_chains.tcl FORCE
 	$(call stamp,$(SLICE_SETTINGS))
 $(SLICE_DIR)/5_cts.odb: $(SLICE_DIR)/stamps/5_cts
 	$(call openroad_stage,$(SLICE_DIR),5_cts,$(SCRIPTS)/cts.tcl,$(SLICE_SETTINGS))
@@ -196,7 +197,7 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/stamps/4_place
 	$(call openroad_stage,$(TOP_DIR),4_place,$(SCRIPTS)/place.tcl,$(TOP_SETTINGS) $(TOP_PLACE))
 
 $(TOP_DIR)/stamps/5_cts: $(TOP_DIR)/4_place.odb $(TOP_SDC) $(SETUP) $(SCRIPTS)/cts_top.tcl \
-		$(SCRIPTS)/clock_balance.tcl \
+		$(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/cts_reports.tcl \
 		$(SCRIPTS)/scan_stitch_top.tcl $(SCRIPTS)/scan_chains.tcl $(SCRIPTS)/crossings.tcl FORCE
 	$(call stamp,$(TOP_SETTINGS))
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/stamps/5_cts

@@ -45,46 +45,21 @@ proc set_wire_steps {net steps} {
   for {set i 0} {$i < $count} {incr i} {
     set step [lindex $steps $i]
     set kind [lindex $step 0]
-    if {$kind in {path junction short vwire}} {
-      set rule ""
-      set next [lindex $steps [expr {$i + 1}]]
-      if {[lindex $next 0] eq "rule"} {
-        set layer [$tech findLayer [lindex $step end-1]]
-        set rule [[$block findNonDefaultRule [lindex $next 1]] getLayerRule $layer]
-      }
-    }
     switch -- $kind {
-      path {
-        lassign $step - layer type
-        if {$rule ne ""} {
-          $encoder newPath [$tech findLayer $layer] $type $rule
-        } else {
-          $encoder newPath [$tech findLayer $layer] $type
+      path - junction - short - vwire {
+        set layer [$tech findLayer [lindex $step end-1]]
+        set type [lindex $step end]
+        switch -- $kind {
+          path { set call [list newPath $layer $type] }
+          junction { set call [list newPath [dict get $ids [lindex $step 1]] $type] }
+          short { set call [list newPathShort [dict get $ids [lindex $step 1]] $layer $type] }
+          vwire { set call [list newPathVirtualWire [dict get $ids [lindex $step 1]] $layer $type] }
         }
-      }
-      junction {
-        lassign $step - junction layer type
-        if {$rule ne ""} {
-          $encoder newPath [dict get $ids $junction] $type $rule
-        } else {
-          $encoder newPath [dict get $ids $junction] $type
+        set next [lindex $steps [expr {$i + 1}]]
+        if {[lindex $next 0] eq "rule"} {
+          lappend call [[$block findNonDefaultRule [lindex $next 1]] getLayerRule $layer]
         }
-      }
-      short {
-        lassign $step - junction layer type
-        if {$rule ne ""} {
-          $encoder newPathShort [dict get $ids $junction] [$tech findLayer $layer] $type $rule
-        } else {
-          $encoder newPathShort [dict get $ids $junction] [$tech findLayer $layer] $type
-        }
-      }
-      vwire {
-        lassign $step - junction layer type
-        if {$rule ne ""} {
-          $encoder newPathVirtualWire [dict get $ids $junction] [$tech findLayer $layer] $type $rule
-        } else {
-          $encoder newPathVirtualWire [dict get $ids $junction] [$tech findLayer $layer] $type
-        }
+        $encoder {*}$call
       }
       point {
         lassign $step - id x y

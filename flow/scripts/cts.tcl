@@ -1,6 +1,7 @@
 # Scan chains, clock tree and timing repair after the tree
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
+source $::env(FLOW_DIR)/scripts/clock_balance.tcl
 read_db $::env(LEVEL_DIR)/4_place.odb
 set block [ord::get_db_block]
 source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
@@ -228,7 +229,6 @@ foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
 }
 puts "port registers: [dict size $port_registers]"
 
-set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set delay_step 20.0
 set delay_count 0
 for {set pass 0} {$pass < 2} {incr pass} {
@@ -256,24 +256,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     } else {
       set buffers [expr {int(($target - $mean) / $delay_step)}]
     }
-    set net [$head getNet]
-    lassign [$head getAvgXY] found x y
-    for {set index 0} {$index < $buffers} {incr index} {
-      set name "clock_delay_${delay_count}"
-      set buffer [odb::dbInst_create $block $delay_buffer $name]
-      set output [odb::dbNet_create $block "${name}_net"]
-      $output setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $output
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set net $output
-      incr delay_count
-    }
-    if {$buffers > 0} {
-      $head disconnect
-      $head connect $net
-    }
+    delay_chain $head $buffers clock_delay_ delay_count [lrange [$head getAvgXY] 1 2]
   }
   detailed_placement
 }
@@ -309,11 +292,6 @@ check_placement -verbose
 write_db $::env(LEVEL_DIR)/5_cts.odb
 
 # Reports
-set chains [open $report.scan.rpt w]
-foreach line $chain_report {
-  puts $chains [format "chain %d: %d flops, scan_out %s, first %s, last %s" {*}$line]
-}
-close $chains
 set balance [open $report.clock_balance.rpt w]
 puts $balance "delay buffers $delay_count"
 foreach line $hung {
@@ -372,15 +350,4 @@ dict for {key value} [lsort -stride 2 -index 0 $hold_by_pin] {
 }
 close $hold_report
 
-report_clock_skew -setup -digits 1 > $report.skew.rpt
-report_clock_skew -hold -digits 1 >> $report.skew.rpt
-report_clock_latency -digits 1 > $report.latency.rpt
-report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
-  -fields {slew capacitance fanout} -digits 1 > $report.setup_slow.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
-  -digits 1 > $report.hold_fast.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.drv.rpt
-tee -quiet -file $report.summary.rpt {report_worst_slack -max -digits 1}
-tee -quiet -append -file $report.summary.rpt {report_tns -max -digits 1}
-tee -quiet -append -file $report.summary.rpt {report_worst_slack -min -digits 1}
-tee -quiet -append -file $report.summary.rpt {report_design_area}
+source $::env(FLOW_DIR)/scripts/cts_reports.tcl

@@ -264,3 +264,14 @@ the standard-cell and macro area over the core. The record beside each row gives
      - 152 (corner spacing)
      - not read
      - top_eco_7.rst
+   * - top-route-8
+     - 2214ea4
+     - top
+     - detailed route after the grid fix; ECO with the routed-area check stopped (DRT-0626)
+     - -24.8 (global route)
+     - -55.5 (global route)
+     - +7.6 (global route)
+     - 0
+     - 3
+     - not read
+     - top_route_8.rst

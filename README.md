@@ -62,7 +62,7 @@ was not run again.
 The runs are recorded in
 [runs/](runs/runs.rst): the slice's routes in runs/slice_route_2.rst, runs/slice_route_4.rst and
 runs/slice_route_5.rst, the top's in runs/top_route_1.rst to runs/top_route_7.rst,
-runs/top_eco_7.rst and runs/top_trial_3.rst; flat timing in runs/flat_timing.rst and power in runs/power.rst.
+runs/top_eco_7.rst, runs/top_route_8.rst and runs/top_trial_3.rst; flat timing in runs/flat_timing.rst and power in runs/power.rst.
 
 ## What is closed and what is open
 
@@ -110,16 +110,18 @@ Open (each miss is listed in `signoff/pending`):
   blocks, whose solver attaches a slice's whole current at one node (pending row 'tool:'). The
   project's own check stands in (`make check-ir`) and is no sign-off.
 - The top's routing: 152 Corner Spacing markers in the spine, between the ECO's new wires and held
-  ones. The held route reads the kept wires as special shapes, and its own check ended with no
-  marker, so the rule seems not to be kept against special shapes there (not confirmed). The
-  route stage's 3 markers and its net on M8 are gone.
+  ones. The router checks corner spacing from the corners of the net it routes, so while the
+  other nets are held, a held net's corner facing a new wire is not seen; the router's checker run
+  in the ECO's own session finds them (runs/top_route_8.rst). Two ways of routing the marker nets
+  again were tried and neither is on the main line yet.
 - The deck's DRC on the seventh top after its ECO: the routing group's corner spacing again
   (M2.S.6 at 9 places, M3.S.6 at 139) and V7.S.1-2-3 and V7.W.1 at one place (842.7 um, 254.1 um),
-  where the top's VDD grid puts two M7-to-M8 via arrays on one crossing (flow/scripts/pdn_top.tcl;
-  the grid has not changed since the fifth top, whose DRC verdict was not recorded).
-- The slice's ECO stamp predates the last changes to the ECO scripts, which act only with the
-  top's settings (the slice's ECO gave the same database byte for byte twice); the next make
-  runs the slice's ECO once more.
+  where the top's VDD grid put two M7-to-M8 via arrays on one crossing. The grid script now keeps
+  one array a crossing (nine removed on VDD) and the eighth top was routed on it (same global-route
+  figures, 3 router markers), but its ECO stopped and the deck has not been run on it.
+- The top's ECO now pads the key inputs' hold to 22 ps for flat timing; not yet run to the end.
+- The tree-stage scripts now share their delay chains and reports (the stages' outputs are byte
+  for byte the same on both levels), so the next make runs both levels again from the clock tree.
 - Release 1.0 (a `make signoff` from a clean checkout) has not been run; the slice's fifth route
   and the fourth top are the first builds from an empty build/. The hand-off views and
   runs/handoff.rst still describe the third top, and the idle-power figures the fifth.

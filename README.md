@@ -58,7 +58,8 @@ figure, so they are estimates.
 
 The top's figures come from the whole `signoff run signoff/pce_top.toml -j 12 --record` on the
 seventh top after its ECO (runs/top_eco_7.rst); the idle-power figure is from the fifth top and
-was not run again.
+was not run again. The eighth top, routed on the fixed power grid (runs/top_route_8.rst, commit
+2214ea4), stopped in its ECO and gives no figure here.
 The runs are recorded in
 [runs/](runs/runs.rst): the slice's routes in runs/slice_route_2.rst, runs/slice_route_4.rst and
 runs/slice_route_5.rst, the top's in runs/top_route_1.rst to runs/top_route_7.rst,

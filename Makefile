@@ -21,16 +21,22 @@ SETUP = $(SCRIPTS)/setup.tcl
 SLICE_DIR = $(BUILD_DIR)/pce_slice
 TOP_DIR = $(BUILD_DIR)/pce_top
 
+# Thread counts of the two levels' OpenROAD stages. The placer and the routers repeat a result
+# exactly only at one thread count, so each level's count is one of its settings, and so part of
+# its stamps; the recorded builds of both levels used these counts.
+SLICE_THREADS ?= 8
+TOP_THREADS ?= 10
+
 # Settings by level
 SLICE_SDC = constraints/pce_slice_func.sdc constraints/pce_slice_common.sdc
-SLICE_SETTINGS = CORNERS="slow fast" NETLIST=$(SLICE_DIR)/1_synth.v SDC_FILE=$(word 1,$(SLICE_SDC)) \
+SLICE_SETTINGS = THREADS=$(SLICE_THREADS) CORNERS="slow fast" NETLIST=$(SLICE_DIR)/1_synth.v SDC_FILE=$(word 1,$(SLICE_SDC)) \
 	MIN_LAYER=M2 MAX_LAYER=M6 MIN_CLOCK_LAYER=M4 PLACE_DENSITY=0.60 CONGESTION_REPORT=1
 SLICE_VIEWS = $(SLICE_DIR)/pce_slice.lef $(SLICE_DIR)/pce_slice_slow.lib \
 	$(SLICE_DIR)/pce_slice_typical.lib $(SLICE_DIR)/pce_slice_fast.lib \
 	$(SLICE_DIR)/pce_slice_slow.clock $(SLICE_DIR)/pce_slice_typical.clock $(SLICE_DIR)/pce_slice_fast.clock
 
 TOP_SDC = constraints/pce_top_func.sdc constraints/pce_top_common.sdc
-TOP_SETTINGS = CORNERS="slow fast" NETLIST=$(TOP_DIR)/1_synth.v SDC_FILE=$(word 1,$(TOP_SDC)) \
+TOP_SETTINGS = THREADS=$(TOP_THREADS) CORNERS="slow fast" NETLIST=$(TOP_DIR)/1_synth.v SDC_FILE=$(word 1,$(TOP_SDC)) \
 	MIN_LAYER=M2 MAX_LAYER=M7 MIN_CLOCK_LAYER=M5 PLACE_DENSITY=0.60 CONGESTION_REPORT=0 \
 	BLOCK_LEF=$(SLICE_DIR)/pce_slice.lef BLOCK_LIB_slow=$(SLICE_DIR)/pce_slice_slow_budget.lib \
 	BLOCK_LIB_typical=$(SLICE_DIR)/pce_slice_typical_budget.lib \

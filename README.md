@@ -159,7 +159,9 @@ Other targets:
 | `make plan-pictures` | the floorplan and pin pictures of doc/plan.rst, from the routed databases |
 | `python3 model/pce_cases.py` | regenerates the test cases from the rule lists |
 
-`THREADS` (default 4) pins every tool's thread count. Results go to `build/`.
+`SLICE_THREADS` (default 8) and `TOP_THREADS` (default 10) pin the thread count of each level's
+OpenROAD stages, and `THREADS` (default 4) that of every other tool; the placer and the routers
+repeat a result exactly only at one count. Results go to `build/`.
 
 ## Layout of the repository
 

@@ -44,21 +44,61 @@ def git(*args):
     return result.stdout.strip() if result.returncode == 0 else None
 
 
-def stamp_state(stamp):
-    """Whether the scripts and constraints that a stage's stamp names still match this checkout."""
-    if not stamp.is_file():
-        return "no stamp"
-    changed = []
+def stamp_entries(stamp):
     for line in stamp.read_text().splitlines():
         parts = line.split(None, 1)
-        if len(parts) != 2 or len(parts[0]) != 64:
+        if len(parts) == 2 and len(parts[0]) == 64:
+            yield parts[0], pathlib.Path(parts[1].strip())
+
+
+def producer(database):
+    """Stamp of the stage that wrote a database or view of a level's build."""
+    name = database.name
+    if name.endswith((".lef", ".lib", ".clock")):
+        stage = "abstract"
+    elif name == "6_final.gds":
+        stage = "6_gds"
+    elif name.startswith("6_final."):
+        stage = "6_final"
+    elif name.startswith(("5_1_grt.", "5_2_route.")):
+        stage = "5_route"
+    else:
+        stage = database.stem
+    return database.parent / "stamps" / stage
+
+
+def stamp_state(stamp, known):
+    """What no longer matches this checkout in a stage's stamp and in the stamps of the stages
+    whose databases and views it read."""
+    if stamp in known:
+        return known[stamp]
+    stage = f"{stamp.parent.parent.name} {stamp.name}"
+    if not stamp.is_file():
+        return [f"{stage}: no stamp"]
+    found = []
+    for digest, path in stamp_entries(stamp):
+        built = (path.parent / "stamps").is_dir()
+        if not path.is_file():
+            found.append(f"{stage}: {path} " + ("no longer in the build" if built else "missing"))
             continue
-        path = pathlib.Path(parts[1].strip())
-        if path.parts[0] not in ("flow", "constraints"):
+        if sha256(path) != digest:
+            found.append(f"{stage}: {path} " + ("rebuilt since" if built else "changed since"))
             continue
-        if not path.is_file() or sha256(path) != parts[0]:
-            changed.append(str(path))
-    return "as in this checkout" if not changed else "changed since: " + ", ".join(changed)
+        if not built:
+            continue
+        upstream = producer(path)
+        if not upstream.is_file():
+            continue
+
+        # A stamp changes before its stage runs, so a database older than its stamp was left by an
+        # earlier run, and the stamp no longer tells which scripts wrote it.
+        if upstream.stat().st_mtime > path.stat().st_mtime:
+            found.append(f"{stage}: {path} predates the {upstream.name} stamp, so the scripts that "
+                         "wrote it are unknown")
+            continue
+        found += [line for line in stamp_state(upstream, known) if line not in found]
+    known[stamp] = found
+    return found
 
 
 def copy(design, source, out):
@@ -90,8 +130,9 @@ def manifest(design, source, out):
         sys.exit("handoff: not written " + ", ".join(missing))
 
     stages = {}
+    known = {}
     for stage in ("6_final", "6_gds", "abstract"):
-        stages[stage] = stamp_state(source / "stamps" / stage)
+        stages[stage] = stamp_state(source / "stamps" / stage, known)
 
     lines = [
         f"{design} hand-off views",
@@ -112,10 +153,12 @@ def manifest(design, source, out):
         "SDC: ps and fF, written by OpenSTA write_sdc after the project's constraints of each mode",
         f"were read on {design}.v with {design}.spef, so every helper and query is resolved.",
         "",
-        "Stage inputs (flow scripts and constraints in the stage's stamp) against this commit:",
+        "Stage inputs against this commit: the files named in the stamp of each stage, and in the",
+        "stamps of the stages that wrote the databases and views it read",
     ]
-    for stage, state in stages.items():
-        lines.append(f"  {stage}: {state}")
+    for stage, found in stages.items():
+        lines.append(f"  {stage}: " + ("as in this checkout" if not found else found[0]))
+        lines += [f"    {line}" for line in found[1:]]
     (out / "manifest.txt").write_text("\n".join(lines) + "\n")
 
 

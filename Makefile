@@ -223,14 +223,20 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/stamps/5_route
 # changed nets in a session of their own with every other wire held (flow/scripts/eco_route.tcl),
 # and pads the key inputs' hold to 22 ps. Flat timing counts the key inputs from an earlier clock
 # reference and read the seventh top, padded to 16 ps, at -1.5 ps, so 22 ps leaves it about 4 ps.
+# A last session patches the line ends that the held route left at corner spacing
+# (flow/scripts/eco_corners.tcl).
 TOP_ECO = ECO_PASSES=2 ECO_ROUTER=held ECO_INPUT_HOLD="key_* 22" CROSSINGS=$(SCRIPTS)/crossings.tcl \
 	CLOCK_BALANCE=12
 $(TOP_DIR)/stamps/5_3_eco: $(TOP_DIR)/5_2_route.odb $(TOP_SDC) $(SETUP) $(ECO_SCRIPTS) \
-		$(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/crossings.tcl $(SCRIPTS)/clock_balance.tcl FORCE
+		$(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/crossings.tcl $(SCRIPTS)/clock_balance.tcl \
+		$(SCRIPTS)/eco_corners.tcl FORCE
 	$(call stamp,$(TOP_SETTINGS) $(TOP_ECO))
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/stamps/5_3_eco
 	$(call openroad_stage,$(TOP_DIR),5_3_eco_1,$(SCRIPTS)/eco.tcl,$(TOP_SETTINGS) $(TOP_ECO) ECO_PASS=1)
 	$(call openroad_stage,$(TOP_DIR),5_3_eco_2,$(SCRIPTS)/eco.tcl,$(TOP_SETTINGS) $(TOP_ECO) ECO_PASS=2)
+	$(call openroad_stage,$(TOP_DIR),5_3_eco_corners_1,$(SCRIPTS)/eco_corners.tcl,$(TOP_SETTINGS) ECO_CORNER_ROUND=1)
+	$(call openroad_stage,$(TOP_DIR),5_3_eco_corners_2,$(SCRIPTS)/eco_corners.tcl,$(TOP_SETTINGS) ECO_CORNER_ROUND=2)
+	$(call openroad_stage,$(TOP_DIR),5_3_eco_corners_3,$(SCRIPTS)/eco_corners.tcl,$(TOP_SETTINGS) ECO_CORNER_ROUND=3)
 
 TOP_FINAL = $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef
 $(TOP_DIR)/stamps/6_final: $(TOP_DIR)/5_3_eco.odb $(TOP_SDC) $(SETUP) $(SCRIPTS)/final.tcl FORCE

@@ -199,7 +199,9 @@ proc patch_round {markers side} {
     set window [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] \
       [expr {$y1 + $margin}]]
 
-    # Nearest diagonal pair of the two nets' rectangles
+    # The diagonal pair of the two nets' rectangles whose gap is the marker's box
+    # A line end between two of the other net's tracks faces both at the same distance, so the
+    # nearest pair can be the wrong one (the seventh top's M2 marker at 906.97 um).
     set best {}
     foreach r [layer_rects [lindex $nets 0] $layer_name $window] {
       foreach s [layer_rects [lindex $nets 1] $layer_name $window] {
@@ -207,16 +209,22 @@ proc patch_round {markers side} {
         if {$gap_x < 0 || $gap_y < 0} {
           continue
         }
-        set distance [expr {$gap_x * $gap_x + $gap_y * $gap_y}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance $r $s $gap_x $gap_y]
+        lassign $r a b c d
+        lassign $s e f g h
+        set gap [list [expr {min($c, $g)}] [expr {min($d, $h)}] [expr {max($a, $e)}] [expr {max($b, $f)}]]
+        set mismatch 0
+        foreach edge $gap corner $box {
+          incr mismatch [expr {abs($edge - $corner)}]
+        }
+        if {$best eq "" || $mismatch < [lindex $best 0]} {
+          set best [list $mismatch $r $s $gap_x $gap_y]
         }
       }
     }
     if {$best eq ""} {
       continue
     }
-    lassign $best distance r s gap_x gap_y
+    lassign $best mismatch r s gap_x gap_y
     if {($axis eq "x" ? $gap_y : $gap_x) < $spacing} {
       continue
     }
@@ -226,6 +234,9 @@ proc patch_round {markers side} {
     } else {
       set net [lindex $nets 1]
       set patch [extension $s $r $axis $overlap]
+    }
+    if {[list [$net getName] $layer_name $patch] in $patches} {
+      continue
     }
     add_patch $net $layer_name $patch
     lappend patches [list [$net getName] $layer_name $patch]

@@ -1,8 +1,8 @@
 Verwood-PCE integration notes
 =============================
 
-Verwood-PCE (``pce_top``) is a hardened block of about 984 x 470 um that classifies one key per
-cycle of a 1.0 GHz clock. The chip has one instance per ingress pipe. The parser abuts its west edge
+Verwood-PCE (``pce_top``) is a hardened block of 986.796 x 469.26 um (the LEF outline) that
+classifies one key per cycle of a 1.0 GHz clock. The chip has one instance per ingress pipe. The parser abuts its west edge
 and delivers keys, the verdicts leave on the east edge, and the management block reaches its
 register port and scan chains on the north edge. These notes list what the block needs from the chip
 and what the chip gets from the block. The ports, registers, memory formats and the effect of each
@@ -65,15 +65,87 @@ Clocks
      - 30 ps, 10 ps
      - from the management block, asynchronous to ``clk``
 
-The port budgets count from the clock edge at the ``clk`` port. The Liberty views include the
-block's clock insertion delay, so the chip's clock tree can balance the ``clk`` port against the
-parser's and the consumer's registers. ``reg_clk`` must come from the same source as the ``reg_*``
-signals, because the 4.0 ns budgets are timed against it. The block synchronizes all crossings
-between the two clocks itself, and needs no phase relation between them.
+Every port budget counts from the mean arrival of its clock at the block's own registers, not
+from the edge at the ``clk`` or ``reg_clk`` pin. The SDC takes that reference from
+``at_mean_arrival``, and the hand-off SDC names one register near the mean as ``-reference_pin``
+(see Hand-off views). The chip's clock tree should therefore clock the parser's and the verdict
+consumer's registers at about the block's insertion delay after the edge at the block's ``clk``
+pin. ``reg_clk`` must come from the same source as the ``reg_*`` signals, because the 4.0 ns
+budgets are timed against it. The block synchronizes all crossings between the two clocks itself,
+and needs no phase relation between them.
 
-The chip need not gate ``clk`` while the engine is idle. The block stops its clock trunk through
-clock gates whenever no key or write is in flight, and keeps only a few flip-flops clocked to watch
-for the next one.
+The minimum input and output delays are 0 ps on every port, so each neighbour has a hold need of
+its own:
+
+* The parser may change ``key_*`` no earlier than the block's mean ``clk`` arrival. Its
+  clock-to-output and wire must cover any skew by which its register is clocked ahead of that
+  reference.
+* The verdict consumer may need ``verdict_*`` held no later than the block's mean ``clk``
+  arrival. Any hold time of its capture register, and any skew by which it is clocked after that
+  reference, must be covered by its own wire or delay cells.
+* The management block has the same 0 ps minimum on the ``reg_*`` ports against ``reg_clk``, and
+  the scan ports in ``shift``.
+
+Note that flat timing still reads the block's own hold on two key inputs 1.5 ps and 0.2 ps short
+at SS (see Open items), so until that is closed the parser should not change ``key_*`` right at
+the reference.
+
+The insertion delay is the mean register arrival behind the edge at the block's pin. It grows with
+the slew of that edge, so the abstract stage writes it for a range of slews into the
+``pce_top_{slow,typical,fast}.clock`` views. Sign-off drives the pin from a
+``BUFx4_ASAP7_75t_R`` and measures the mean arrival and the port skew, which is the largest
+distance of a port register's arrival from that mean.
+
+.. list-table:: Clock figures of the seventh top after its ECO (ps)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion delay, ideal edge at the pin
+     - 799.4
+     - 601.3
+     - 485.9
+   * - ``clk`` insertion delay, 50 ps slew at the pin
+     - 812.9
+     - 612.7
+     - 494.7
+   * - ``clk`` insertion delay, 100 ps slew at the pin
+     - 821.8
+     - 618.8
+     - 499.2
+   * - ``clk`` insertion delay, 200 ps slew at the pin
+     - 833.4
+     - 626.4
+     - 504.3
+   * - ``clk`` mean register arrival in sign-off
+     - 809.4
+     - 607.8
+     - 490.5
+   * - ``reg_clk`` mean register arrival in sign-off
+     - 580.1
+     - 447.9
+     - 370.9
+   * - ``clk`` port skew (limit 50 in ``func``, 500 in ``shift``)
+     - 15.6
+     - 14.6
+     - 14.1
+   * - ``reg_clk`` port skew (limit 500)
+     - 126.4
+     - 92.0
+     - 71.8
+
+The insertion delays come from the ``.clock`` views of run top-eco-7 as ``make handoff-check``
+read them back at commit 5154ae8. The arrivals and skews come from the clocks group of the same
+run's whole sign-off (``signoff run signoff/pce_top.toml``, signoff 1.6d, on slice route-5's
+views). The ``reg_clk`` tree is not balanced to the ``clk`` tree, since the two are asynchronous.
+
+The chip need not gate ``clk`` while the engine is idle. One root clock gate per slice, in the
+spine, closes whenever no key or write is in flight in the slices and no reset is asserted or
+still passing down the pipeline, and the stage registers and macros inside a slice are enabled only when they have work.
+Only the top's register tree up to those gates and the few flip-flops that watch for the next key,
+write or reset stay clocked. The supply current of the idle block is given under Power grid.
 
 Resets
 ------
@@ -109,11 +181,12 @@ flip-flops.
      - both 10 ns
      - chains 0 to 32 shift on ``clk``, chain 33 on ``reg_clk``
 
-In ``shift`` mode ``scan_en`` holds all clock gates of the block open. Every stage of a chain inverts,
-because the scan flip-flop has only an inverted output, so a chain with an odd number of flip-flops
-delivers the complement of what entered it.
+In ``shift`` mode ``scan_en`` holds all clock gates of the block open. Every stage of a chain
+inverts, because the scan flip-flop has only an inverted output, so a chain with an odd number of
+flip-flops delivers the complement of what entered it. All 34 chains have an odd length, so every
+``scan_out`` shows the inverted bit.
 
-.. list-table::
+.. list-table:: Scan chains of the seventh top after its ECO
    :header-rows: 1
 
    * - Chains
@@ -123,14 +196,16 @@ delivers the complement of what entered it.
      - 927
      - the inverted bit
    * - 32 (``clk``)
-     - 2,954
-     - the bit as it entered
+     - 3,211
+     - the inverted bit
    * - 33 (``reg_clk``)
      - 327
      - the inverted bit
 
-The lengths come from the flow's scan reports of the final netlists (run route-3 of the slice and
-the top's first route), and the scan shift simulation checks them.
+The lengths are those that ``make check-scan-shift`` found and passed in its simulation of the
+final netlists of run top-eco-7 and slice route-5 (34 chains, 3,275 shift cycles at 10 ns). A
+chain's length changes with every build of the top, so the chip's pattern tool should take it from
+the hand-off netlist.
 
 Register port
 -------------
@@ -199,7 +274,11 @@ the LEF outline, every cell with layout except the SRAMs, which the kit ships wi
 which the chip's GDS merge must therefore supply), and one sta session for each of ``func`` at SS and FF and ``shift`` at TT, with the
 kit's Liberty and the views, the netlist, SPEF and flat SDC. It fails on a missing or empty file,
 a session that stops, a loaded net without parasitics, a netlist port missing from the Liberty
-view or the LEF, or a top slack more than 5 ps from sign-off's.
+view or the LEF, or a top slack more than 5 ps from sign-off's. On the views of run top-eco-7,
+collected at commit 5154ae8, it ends ``handoff_check PASS (6 figures within 5 ps of sign-off)``.
+That collection's manifest could not trace the top's ECO database to the scripts that wrote it,
+because the database is older than its stage stamp, and it notes that the slice's clock tree,
+route and ECO scripts have changed since slice route-5 was built.
 
 The kit's SRAM views are abstract and exist only at the typical corner, and the same figures are
 used at all corners. The Liberty figures of paths that run through the SRAMs are therefore
@@ -244,17 +323,141 @@ block's outline.
      - 200 ``VDD`` and 190 ``VSS`` bumps
 
 Each rail thus has its bumps on a 50 um pitch in both directions, and the two rails alternate every
-25 um across the block, with 9 um between neighbouring pads. Each column belongs to one rail, and the
-block's grid is meant to have one 3.2 um M9 strap of that rail centred under each column, from the
-south edge to the north edge, so that every pad lands on a strap of its own rail. The second
-routed top follows this, and its drop with these feed points is 5.07% on ``VDD`` and 9.10% on
-``VSS``, worst where each slice's current enters the grid. That misses the 1.5% limit, and the
-grid is to be strengthened there. The analysis feeds each bump over the part of its
-rail's M9 straps that lies under its pad, not at one point, because a single point would crowd the
-current into a few strap segments and overstate the drop. The feed points, five along the strap
-under each pad, are generated by ``flow/scripts/bump_sources.py`` into the sign-off configuration.
+25 um across the block, with 9 um between neighbouring pads. Each column belongs to one rail, and
+the block's grid has one 3.2 um M9 strap of that rail centred under each column, from the south
+edge to the north edge, so that every pad lands on a strap of its own rail. The analysis feeds each
+bump over the part of its rail's M9 straps that lies under its pad, not at one point, because a
+single point would crowd the current into a few strap segments and overstate the drop. The feed
+points, five along the strap under each pad, are generated by ``flow/scripts/bump_sources.py``
+into the sign-off configuration.
 
 We chose a 50 um pitch for each rail, rather than for both rails together, because the top carries
-about 1.1 W/mm2 and the drop in M9 grows with the area that each bump serves. With the estimated 0.5
-W of the block at 0.7 V, each ``VDD`` bump carries about 3.6 mA. Both figures rest on 3 mW per SRAM
-macro at full rate, which is an estimate, since the SRAM views are abstract.
+about 1.2 W/mm2 and the drop in M9 grows with the area that each bump serves.
+
+Supply current
+~~~~~~~~~~~~~~
+
+The current below is the power of the top's sign-off power group at TT divided by the 0.70 V
+supply of that corner, which is also the voltage of the IR analysis. The full-rate figure counts
+each of the eight slices at the 65.11 mW of the slice's own sign-off run and adds the top's cells.
+Of the 535.7 mW, 432.5 mW is SRAM power (3.0 mW a macro), so the figure is an estimate.
+
+.. list-table:: Supply power and current at TT, 0.70 V
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Current per rail (mA)
+     - Per ``VDD`` bump, per ``VSS`` bump (mA)
+     - Run
+   * - full rate
+     - 535.7 (8 x 65.11 + 14.9)
+     - 765
+     - 3.8, 4.0
+     - top-eco-7 and slice route-5, whole sign-off runs
+   * - idle (no keys, no writes)
+     - 20.8
+     - 30
+     - 0.15, 0.16
+     - idle and full-rate power record of top-route-5 and slice route-5
+
+The idle figure was not measured again on the seventh top.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The top's share of the 2% static drop per rail is 1.5%, and the slice's is 0.5%.
+
+.. list-table:: Static IR drop at the full-rate power (estimates)
+   :header-rows: 1
+
+   * - Analysis
+     - ``VDD``
+     - ``VSS``
+     - Limit
+     - Run
+   * - sign-off ``ir`` of the top (each slice's current fed in at one node)
+     - 1.49% (10.4 mV at ``u_slice0``)
+     - 2.36% (16.5 mV at ``u_slice2``)
+     - 1.5%
+     - top-eco-7, whole sign-off run
+   * - ``make check-ir``, at the slices' pins
+     - 0.70% (4.90 mV)
+     - 0.73% (5.13 mV)
+     - 1.5%
+     - top-eco-7
+   * - ``make check-ir``, at the top's cells
+     - 0.66% (4.61 mV)
+     - 0.60% (4.19 mV)
+     - 1.5%
+     - top-eco-7
+   * - sign-off ``ir`` of the slice
+     - 0.22% (1.54 mV)
+     - 0.30% (2.10 mV)
+     - 0.5%
+     - slice route-5, whole sign-off run
+
+Sign-off's solver joins all pins of a hardened slice at one node and feeds the whole slice's
+current in there, so its figure on ``VSS`` is the drop of 93 mA forced through one point of the top's
+grid. ``make check-ir`` (``flow/scripts/ir_own_check.tcl``) feeds each slice's current along its M6
+pins as the slice's own analysis draws it, and passes. We take the second as the block's drop, and
+the first stands as an open item of sign-off. Every figure rests on 3 mW per SRAM macro.
+
+What was not checked
+--------------------
+
+The following rests on estimates or was not analysed:
+
+* The kit's SRAM views are abstract and typical only. Timing through the macros at SS and FF uses
+  the typical figures, and the SRAM power, and with it the supply current and every IR figure, is
+  the 3 mW per macro of the specification rather than a characterized value.
+* The kit has no layout for the SRAMs, so DRC and LVS take them as black boxes and the chip's GDS
+  merge must supply them.
+* The kit has no LVS deck. Sign-off's lvs group traces the GDS's metal and vias to the cells' pins
+  and extracts no device.
+* Sign-off's DRC deck ran on 931 of the top's 4,653 windows and 106 of the slice's 528, so the rest
+  of the layout was not checked against the deck. Markers in the rules that the kit's stock blocks
+  also break (512,832 in the top) are not judged.
+* The kit has no antenna rules, so antennas were not checked.
+* Power comes from zero-delay simulation, so glitch power is left out.
+* Dynamic drop and electromigration were not analysed.
+* The IR analysis holds only for the bump sites above.
+
+Open items
+----------
+
+The block is not signed off. The top's last whole sign-off run (run top-eco-7, signoff 1.6d) ended
+``SIGNOFF FAIL pce_top (not signed off): 24 passed; failed: drc, slack; open: routing, ir,
+electrical``, where the slack group failed only on a stale pending row, since removed. The slice's
+own run ends SIGNOFF PASS. The rows below stand in the project's pending list, and while any of them
+stands the design is not signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - What stands
+     - Figure
+   * - ``flat_timing``
+     - the top's own hold from two key inputs to their input registers in flat timing, where the
+       key inputs count from the mean arrival of every register of the flat netlist; every slice
+       port budget passes in all eight placements
+     - -1.5 ps (``key_dst_addr[20]``) and -0.2 ps (``key_dst_addr[0]``) at SS in ``func``
+   * - ``pce_top:electrical``
+     - slew on three repeaters of the key broadcast in the spine, each about 138 um behind a
+       ``BUFx16f`` driver
+     - 351.4, 351.1 and 323.6 ps at SS, against 320 ps
+   * - ``pce_top:ir``
+     - sign-off's solver feeds each slice's current in at one node (a fault of the tool)
+     - 2.36% on ``VSS`` at ``u_slice2``, against 1.5%
+   * - ``pce_top:routing``
+     - the router's corner-spacing rule in the spine, where the ECO's new wires meet held ones
+     - 152 markers (139 on M3, 9 on M2, 2 on M4, 2 on M5)
+   * - ``pce_top:drc``
+     - the deck's corner spacing at the same places, and two M7-to-M8 via arrays of the ``VDD`` grid
+       on one crossing at (842.7, 254.1) um
+     - M2.S.6 9, M3.S.6 139, V7.S.1-2-3 14, V7.W.1 8
+
+The grid script now removes the smaller array of such a pair, and the ECO pads the key inputs' hold
+further, but neither has been through a whole sign-off run yet. The figures above will change
+with the next build of the top.

@@ -57,7 +57,7 @@ does not see them in order, and each node of the tree carries the 3-bit slice nu
 after the rank.
 
 A slice holds 256 prefixes per field, 512 pairs and 64 sets of ``ENTRIES_PER_SET`` entries (640 rule
-entries at the default of 8).
+entries at the present setting of 10).
 
 Example
 ~~~~~~~
@@ -251,11 +251,9 @@ There, one root clock gate per slice feeds that slice's ``clk`` pin. A root gate
 key or a write is in flight in the slices, while reset is asserted, and from reset release until the
 released reset has passed all register stages down to the slice flip-flops, plus one cycle. The
 enable is registered beside the gate, one stage behind the broadcast register like the column
-register, because the gate is clocked a slice insertion delay (about 330 ps at SS) ahead of the
-spine's flip-flops, and an enable path from the spine would lose that much of its cycle. The
-insertion delay is the slice's mean clock arrival at its registers, which its view session writes
-for a range of slews at the ``clk`` pin (322 ps with an ideal edge, 334 ps at the 100 ps that a root
-gate gives). The top's tree aims every register group, the slices' registers included, at one
+register, because the gate is clocked a slice insertion delay (about 320 ps at SS, see Clock plan) ahead of
+the spine's flip-flops, and an enable path from the spine would lose that much of its cycle. The
+top's tree aims every register group, the slices' registers included, at one
 arrival, as the clock plan below sets out. No clock trunk then toggles while the engine is idle, and the first key or write after a reset finds the
 slice already out of reset. Inside a slice, stage registers are gated by their valid bits and a
 macro is enabled only to read or write.
@@ -312,7 +310,7 @@ kit's LEF views.
      - 23,038.3
 
 The plan estimated 24,000 cells at about 0.17 um2 each, or about 4,000 um2. The first synthesis gave
-17,438 cells in about 1,900 um2 with ``ENTRIES_PER_SET`` = 10 (see Sizing parameter below), so the
+17,424 cells in about 1,900 um2 with ``ENTRIES_PER_SET`` = 10 (see Sizing parameter below), so the
 slice needs about 25,000 um2 of macros and cells and about 48,000 um2 of core at 52%. The height follows from a column of
 four 64x256 macros (187.2 um) plus the strip of boundary registers along the south edge, which gives
 about 210 um. That leaves a width of about 230 um, which we round up to 236 um for the three logic
@@ -427,6 +425,40 @@ um).
      - south
      - MX
      - (5, 5), (251, 5), (497, 5), (743, 5)
+
+**Spine height.** The spine must hold the top's registers and repeaters, the key and verdict pins
+of the west and east edges, the entries to the slice pins of both rows, and the wires that run
+along it. Only the wires need the height:
+
+* The cells are few. The broadcast register, four column registers of 391 bits (119 lookup, 271
+  write and one reset bit, one copy for the two slices of a column), the verdict registers of 8 x
+  30 bits, the reducer, the handle delay line, the write engine and their repeaters took 3,282 um2
+  on the seventh top, against about 36,400 um2 in the spine's 138 rows of 976 um, or about 9%.
+* The 135 key pins need 135 M4 tracks, which is 6.5 um, and are spread over 35.2 um.
+* The slice pins enter from north and south on the vertical layers, so they need only the four
+  free rows (1.08 um) on each side.
+* The long wires run east to west on the horizontal layers M2, M4 and M6. At the worst cut, beside
+  the spine's centre, the bundles to the two column registers of one side (2 x 391) pass with the
+  135 key and handle bits from the west edge and about 70 bits of the reducer's column results,
+  about 1,000 wires in all. M2 also carries the cells' pins and rails, so we count on M4 (0.048 um
+  pitch) and M6 (0.064 um pitch). In 40 um they give 833 + 625 = 1,458 tracks, so the worst cut
+  fills about 70% of them, which the router completes without long detours. At 30 um it would fill
+  about 91%.
+
+The spine is 146 rows (39.42 um), which also places the north row 42 x 5.94 um above the south one,
+so that the slices' M6 straps, symmetric under MX, stand at the same phase in both rows. The
+seventh top routed with no global-route overflow.
+
+**Channel width.** A channel needs little room. Every slice pin faces the spine, so no signal
+enters a slice from the side, and the row halo keeps cells out of the channels, so they hold no
+repeaters. Over the north row the channels are closed to signals on M2 to M6, and the north edge's
+wires cross on M7 over the slices, at least 3 um apart. The middle channel carries the four clock and
+reset wires from the pins at x = 491.9 to 494.9 um down to the spine. The width is therefore a
+spacing rather than a content, chosen inside the specification's 12 um. The slice pitch must be a
+multiple of 0.432 um so that every copy keeps its pins on the M3 tracks and its sites in line, and
+the smallest such pitch with at least 10 um between slices is 571 x 0.432 = 246.672 um. That gives
+246.672 - 236.412 = 10.26 um, which leaves 1.74 um to the limit. A narrower channel would save at
+most 30 um of the top's 987 um width, which the outline does not need.
 
 The channels hold no logic and stay under the specification's 12 um. The spine holds the top's
 logic, about 10,000 cells. The key runs west to east along the spine, and the verdicts reduce
@@ -562,7 +594,8 @@ session records.
 
 The slice's insertion delay is its mean register arrival behind the edge at its ``clk`` pin. It
 grows with the slew of that edge, so the view session writes it for a range of slews and the top
-reads it at the slew that its root gate gives.
+reads it at the slew that its root gate gives. The table gives the ``.clock`` views of slice
+route-5, on which the seventh top was built.
 
 .. list-table::
    :header-rows: 1
@@ -572,22 +605,23 @@ reads it at the slew that its root gate gives.
      - 50 ps slew (ps)
      - 100 ps slew (ps)
    * - SS
-     - 322
-     - 329
-     - 334
+     - 313.0
+     - 319.1
+     - 323.6
    * - TT
-     - 246
-     - 250
-     - 253
+     - 240.1
+     - 244.2
+     - 247.2
    * - FF
-     - 202
-     - 205
-     - 207
+     - 199.0
+     - 201.7
+     - 203.7
 
 With the present trunk the root gates switch about 445 ps after the ``clk`` pin at SS and the slice
-pins about 500 ps after it, so *T* comes to about 835 ps at SS with the gates' 100 ps slew. The
-routed top measured 816 ps at SS, 625 ps at TT and 518 ps at FF for its own registers. These
-figures move with the trunk; the rule does not.
+pins about 500 ps after it, so *T* comes to about 820 ps at SS with the gates' 100 ps slew. The whole sign-off run of the
+seventh top after its ECO (run top-eco-7) measured the mean arrival of its own registers at
+809 ps at SS, 608 ps at TT and 490 ps at FF. These figures move with the trunk, but the rule does
+not.
 
 The verdict registers are aimed one delay step ahead of the rest. They capture the slices'
 verdicts, which the slices hold only 20 ps after *M*, and on the sixth top they came out 36 ps
@@ -669,27 +703,186 @@ boundary cycle add up to 970 ps.
 chains are idle (the top holds ``scan_in`` low and nothing reads ``scan_out``), and the scan ports
 take the lookup and verdict budgets only so that the slice's timing views carry their arcs.
 
+Flat timing (``make flat-timing``) times the top with its eight slices, each with its own netlist
+and extracted parasitics, and measures every slice pin against the budget above from that
+instance's own mean arrival *M*. For an input it gives the latest and the earliest arrival at the
+cells behind the pin. For an output it gives how long after *M* the top's capture needs the data,
+for setup, and how long it needs it held. The table gives the worst pin of each group in each
+placement, from the run on the seventh top after its ECO (run top-eco-7) with slice route-5. The
+latest figures are the worst at SS and the earliest at FF, and ``func`` and ``shift`` agree on
+all but the scan pins, which are timed in ``shift`` only.
+
+.. list-table:: Worst slice port paths in flat timing, run top-eco-7 (ps after *M*)
+   :header-rows: 1
+
+   * - Group, measure
+     - Corner
+     - Budget
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - ``lk_*``, latest
+     - SS
+     - 600
+     - 262.8
+     - 255.7
+     - 228.6
+     - 432.5
+     - 263.1
+     - 258.9
+     - 229.1
+     - 433.1
+   * - ``lk_*``, earliest
+     - FF
+     - -10
+     - 19.2
+     - 20.2
+     - 14.3
+     - 16.7
+     - 19.2
+     - 21.4
+     - 14.8
+     - 17.2
+   * - ``wr_*``, latest
+     - SS
+     - 600
+     - 254.0
+     - 255.4
+     - 258.6
+     - 237.8
+     - 254.1
+     - 257.3
+     - 257.6
+     - 239.4
+   * - ``wr_*``, earliest
+     - FF
+     - -10
+     - 25.4
+     - 25.0
+     - 19.6
+     - 17.9
+     - 26.0
+     - 25.1
+     - 19.9
+     - 18.8
+   * - ``rst_n``, latest
+     - SS
+     - 600
+     - 240.0
+     - 219.2
+     - 214.9
+     - 200.8
+     - 240.7
+     - 220.6
+     - 216.2
+     - 200.9
+   * - ``rst_n``, earliest
+     - FF
+     - -10
+     - 36.9
+     - 28.0
+     - 23.2
+     - 18.4
+     - 37.6
+     - 28.8
+     - 24.4
+     - 18.5
+   * - ``sv_*``, needed for setup
+     - SS
+     - 700
+     - 164.5
+     - 158.4
+     - 164.4
+     - 153.0
+     - 163.1
+     - 150.8
+     - 161.2
+     - 169.4
+   * - ``sv_*``, needed held
+     - FF
+     - 20
+     - -20.3
+     - -25.9
+     - -22.7
+     - -28.7
+     - -20.7
+     - -22.0
+     - -21.8
+     - -28.8
+   * - ``scan_in*``, latest
+     - SS, ``shift``
+     - 5,500
+     - 4,304.0
+     - 4,302.9
+     - 4,285.6
+     - 4,302.4
+     - 4,285.4
+     - 4,328.5
+     - 4,297.1
+     - 4,283.6
+   * - ``scan_in*``, earliest
+     - FF, ``shift``
+     - 0
+     - 62.2
+     - 84.9
+     - 58.8
+     - 60.8
+     - 63.5
+     - 89.4
+     - 69.4
+     - 63.4
+   * - ``scan_out*``, needed for setup
+     - SS, ``shift``
+     - 5,500
+     - 4,160.9
+     - 4,204.5
+     - 4,119.6
+     - 4,164.8
+     - 4,145.6
+     - 4,200.6
+     - 4,146.4
+     - 4,140.6
+   * - ``scan_out*``, needed held
+     - FF, ``shift``
+     - 0
+     - -124.8
+     - -169.5
+     - -117.4
+     - -124.9
+     - -134.3
+     - -167.3
+     - -133.5
+     - -133.9
+
+Every path is within its budget in all eight placements. The tightest is the lookup input of
+column 3 (``lk_dst_addr[0]`` of ``u_slice3`` and ``u_slice7``), which keeps 167 ps of the 600 ps,
+and the tightest hold is a lookup input of ``u_slice2``, 24 ps above the -10 ps floor. Within a
+column the two rows differ by at most 17 ps, so one pin assignment serves both.
+
 **Lookup, write and reset inputs.** They are launched by the column registers under each column
 of two slices, with an inverter behind each register's QN. For setup a column register may be
-clocked 20 ps after *M*, and at SS its late derate adds about 40 ps (5% of about 800 ps). The longest
-such path in the routed top, from column 3's key registers through nine repeaters to slice 3, took
-335 ps from the register's clock pin to the first cell inside the slice, so the top needs at most
-about 400 ps of its 600 ps. The slice keeps 1,000 - 600 - 30 = 370 ps from its pin to its input register.
+clocked 20 ps after *M*, and at SS its late derate adds about 40 ps (5% of about 800 ps). Flat timing
+measures the latest lookup input 432.5 ps after *M* at SS (column 3, table above), so the top uses
+at most that much of its 600 ps. The slice keeps 1,000 - 600 - 30 = 370 ps from its pin to its input register.
 
 For hold a column register may be clocked 20 ps before *M*, and at FF its early derate takes
 another 24 ps (5% of about 480 ps). Its clock-to-output and the inverter take at least about 45 ps
 at FF, so the data reaches the slice no earlier than about *M* at FF and *M* + 30 ps at SS. The
-minimum of -10 ps leaves the top 10 ps of that for placement. In the routed top two key inputs of
-slices 2 and 6 arrived 16 ps before *M* at FF, because their column register was clocked 42 ps
-ahead of those slices, which the 20 ps window no longer allows.
+minimum of -10 ps leaves the top 10 ps of that for placement. In flat timing the earliest lookup
+input reaches its slice 14.3 ps after *M* at FF.
 
 **Slice verdict.** ``sv_*`` goes to the verdict registers under each slice. A verdict register may
 be clocked 20 ps after *M*, so the slice holds every output until 20 ps after *M*, which is a
 minimum output delay of -20 ps. The verdict register's own late derate (about 26 ps at FF) and its
 hold time stay with the top, which covers them with the hold buffers in front of the register, at
 least 30 ps at FF. For setup the verdict register may be clocked 20 ps before *M*, less about 40 ps
-of early derate at SS. In the routed top the wire, hold buffers and setup time after the slice's pin
-took at most 140 ps at SS, so the top needs at most about 200 ps of its 700 ps. The slice keeps
+of early derate at SS. Flat timing measures the top's need at most 169.4 ps after *M* at SS, well
+inside its 700 ps. The slice keeps
 1,000 - 700 - 30 = 270 ps, and today its verdict register, the inverter and the output buffer take
 about 190 ps of it at SS, because the inverter drives a 21 fF wire to the buffer at the pin.
 
@@ -709,16 +902,14 @@ pessimistic by the derate of the clock paths that the two do not share. The fina
 views, sign-off and flat timing read the slice's own views.
 
 **Reset.** ``rst_n`` comes from the slice-reset register of each column and is timed like a lookup
-input. In the routed top the path from that register's clock pin to the first cell inside the slice
-took 159 to 203 ps at SS for columns 0 to 2, so with the 20 ps window and 40 ps of derate the reset
-arrives within about 265 ps of *M*, well inside 600 ps. Column 3's register took 660 ps, and slices
-3 and 7 saw it 708 ps after *M*, because synthesis merged the spine's pipeline reset into that
-register, so that it drives both the spine and the two slices. With the two registers kept apart,
-column 3 will be like the other three. The 600 ps budget stays.
+input. The slice-reset registers are kept apart from the spine's pipeline reset, because on an
+earlier top synthesis merged the two and column 3's slices saw the reset 708 ps after *M*. Flat
+timing now measures the reset at most 240.7 ps after *M* at SS, so the 600 ps budget stays.
 
 **Scan in shift.** The specification gives the chip 4.0 ns outside the top's north edge in both
 directions. Each slice chain is wired straight from the north edge to its slice pin and back, so
-the top's wiring lies outside the slice too, and the slice budget must cover both.
+the top's wiring lies outside the slice too, and the slice budget must cover both. The budget was
+set from the farthest chains of an earlier routed top.
 
 .. list-table::
    :header-rows: 1
@@ -751,42 +942,17 @@ reference register. The slice budget is 5.5 ns outside, which leaves the top 1.4
 and the slice 10 - 5.5 - 0.03 = 4.47 ns inside, of which the first and last flip-flops of its
 chains use about 0.25 ns. The top's own scan port budgets stay at the specification's 4.0 ns. The
 minimum budgets are 0 ps, since no route from the north edge reaches a slice in less than about
-130 ps at FF.
+130 ps at FF. On the seventh top, flat timing measures at most 4,328.5 ps into a slice and
+4,204.5 ps out of one at SS, so the top's wiring now takes about 0.33 ns of its 1.43 ns.
 
 Timing budgets
 --------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Ports
-     - Budget
-   * - top
-     - ``key_*`` (west)
-     - input delay 400 ps
-   * - top
-     - ``verdict_*`` (east)
-     - output delay 450 ps
-   * - top
-     - ``reg_*`` (north)
-     - input and output delay 4.0 ns on ``reg_clk``
-   * - top
-     - ``scan_*`` (north)
-     - input and output delay 4.0 ns in ``shift``, on each chain's clock
-   * - slice
-     - ``lk_*``, ``wr_*``, ``rst_n``
-     - 600 ps outside, 370 ps inside; may change 10 ps before the slice's mean arrival
-   * - slice
-     - ``sv_*``
-     - 270 ps inside, 700 ps outside; held 20 ps past the slice's mean arrival
-   * - slice
-     - ``scan_in``, ``scan_out``
-     - 5.5 ns in and out in ``shift``; in ``func`` the lookup and verdict ports' budgets
-
-The slice's scan chains run straight to the top's north edge, so in ``shift`` they take the north
-edge's 4.0 ns and the top's wiring to the slice (see Slice port budgets). In ``func`` the chains are
-idle, and the lookup ports' budgets give the slice's timing view arcs for them. With 30 ps of uncertainty each boundary cycle adds up to the
+The top's own ports take the specification's budgets: 400 ps of input delay on ``key_*``, 450 ps
+of output delay on ``verdict_*`` and 4.0 ns on the north edge, on ``reg_clk`` for the register
+port and on each chain's clock for scan. Like the slice's, they count from the mean arrival of
+the clock at the registers of the level (``at_mean_arrival``). The slice's budgets are the table
+under Slice port budgets. With 30 ps of uncertainty each boundary cycle adds up to the
 period, 1,000 ps in ``func``. The key's path from the west edge to a slice register takes four
 cycles.
 
@@ -823,10 +989,25 @@ broadcast register and each column of two slices (see Pipeline and latency).
 Power
 -----
 
-The top carries about 1.1 W/mm2. Its 144 macros take 432 mW at 3 mW each at full rate, and its cells
-take about 90 mW, over 0.46 mm2. The 3 mW per macro is the specification's figure for IR analysis
-and is an estimate, because the SRAM views are abstract, so the 432 mW and the 1.1 W/mm2 are
-estimates too. The cell power will come from the power check on the full-rate testbench run.
+The plan counted 432 mW for the 144 macros at 3 mW each at full rate and about 90 mW for the
+cells, or about 1.1 W/mm2 over 0.46 mm2. The 3 mW per macro is the specification's figure for IR
+analysis and is an estimate, because the SRAM views are abstract. The power groups of the whole
+sign-off runs of slice route-5 and of the seventh top after its ECO (run top-eco-7) measured the
+following at TT on the full-rate workload, which is 1.16 W/mm2 over the 0.463 mm2 die.
+
+.. list-table:: Full-rate power at TT, runs slice route-5 and top-eco-7
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - SRAM macros, 18 a slice at 3.0 mW each (estimate)
+     - 8 x 54.06 = 432.5
+   * - slice cells
+     - 8 x 11.04 = 88.4
+   * - top cells
+     - 14.9
+   * - total
+     - 535.7
 
 The sign-off power check adds a fixed figure to each SRAM instance for IR analysis. On the
 full-rate workload of the slice's last whole sign-off run, the kit's Liberty view gives every SRAM
@@ -839,8 +1020,8 @@ The specification allows 2% of static drop per rail, and the drops of the two le
 the top 1.5% and the slice 0.5%. A slice is fed over its M6 straps from a grid that lies above all
 of it, so its current travels only a short way and the drop inside it is about 0.2%. The top carries
 all the current from the bumps down through M9 and M8 to the slices' pins, and scaled from the kit's
-figures we expect 0.9 to 2.1% there at 1.1 W/mm2. Both are estimates until the IR check has run. The
-top is fed at the bump sites given in the integration notes, each over its pad's area rather than at
+figures we expected 0.9 to 2.1% there at 1.1 W/mm2. The measured drops are in the table at the end
+of this section. The top is fed at the bump sites given in the integration notes, each over its pad's area rather than at
 one point.
 
 The slice's first route dropped 0.85% on VDD and 0.82% on VSS in its sign-off run, against 0.5%.
@@ -862,21 +1043,34 @@ end. The same group then sees at most 1.0 mV of rail, 0.9 mV of stack and half t
 (0.5 mV), 2.4 mV or 0.34% at most, and the south band's V5 pairs carry half their current (0.8
 mV in place of 1.6). These figures rest on the abstract SRAM views and the sign-off run's
 activity, so they are estimates.
-With the new grid on the routed slice's placement, the sign-off run's own analysis gives 1.62 mV
-(0.23%) on VDD and 1.75 mV (0.25%) on VSS.
+With the new grid the slice's drop is well inside its 0.5%.
 
-.. list-table::
+Sign-off's IR solver joins all pins of a hardened slice at one node and feeds the whole slice's
+current (93 mA) in there, which concentrates it at one point of the top's grid. The project's own
+check (``make check-ir``) feeds each slice's current along its M6 pins as the slice's own analysis
+draws it, and reports the drop at the slices' pins and at the top's cells separately. We take that
+check as the top's figure. Sign-off's reading stands as an open item with the reason that the tool
+cannot feed a hardened block over its pins.
+
+.. list-table:: Static IR drop at full-rate power (estimates, SRAMs at 3 mW)
    :header-rows: 1
 
    * - Level
      - Grid
-     - Drop limit
+     - Limit
+     - Measured (VDD, VSS)
+     - Run
    * - slice
      - M1 rails, M5 and M6 straps, M6 straps as pins, M5 straps over the macros' M4 supply pins
      - 0.5%
+     - 0.22%, 0.30% (sign-off)
+     - slice route-5, whole sign-off run
    * - top
-     - M7 via stacks only, M8 and M9 straps
+     - M7 straps over the slices' M6 pins, M8 and M9 straps
      - 1.5%
+     - 0.70%, 0.73% at the slices' pins and 0.66%, 0.60% at the top's cells (``make check-ir``);
+       1.49%, 2.36% (sign-off, one node a slice)
+     - top-eco-7
 
 Idle power and clock gating
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -939,8 +1133,8 @@ slice, 20,000 at the top) are ceilings for the size check, not planned sizes.
 Targets and where they are measured
 -----------------------------------
 
-No figure in this document is measured yet. The table names the check or report that will give each
-one.
+The table names the check or report that measures each target. The figures of the current build
+stand in the sections above and in the integration notes, each with the run that gave it.
 
 .. list-table::
    :header-rows: 1
@@ -952,7 +1146,7 @@ one.
      - one key per cycle
      - sustained full-rate testbench run
    * - latency
-     - at most 30 cycles (28 planned)
+     - at most 30 cycles (29 in the design)
      - testbench
    * - setup and hold
      - no negative slack, SS with 5% OCV, hold also at FF, both modes

@@ -275,3 +275,14 @@ the standard-cell and macro area over the core. The record beside each row gives
      - 3
      - not read
      - top_route_8.rst
+   * - top-eco-8
+     - b3497ee
+     - top
+     - eighth route, ECO with held wires (2 passes) and line-end patches, by hand at four threads; sign-off's routing and electrical groups
+     - +16.9 (ECO's own)
+     - 0.0
+     - +4.5 (ECO's own)
+     - 0
+     - 1 (corner spacing, M2)
+     - not read
+     - top_eco_8.rst

@@ -19,38 +19,38 @@ interface and the placement that has it, in ps.
      - Budget
    * - key port
      - func
-     - 99.2, top
-     - -1.5 (fails), top
-     - 261.6, top
-     - 10.5, top
+     - 95.8, top
+     - -0.8 (fails), top
+     - 259.6, top
+     - 12.6, top
      - key_* input delay 400 ps max, 0 ps min
    * - key broadcast
      - func
-     - 302.7, top
-     - 66.1, top
-     - 491.0, top
-     - 30.1, top
+     - 312.0, top
+     - 65.3, top
+     - 499.4, top
+     - 29.7, top
      - one clk cycle, broadcast to column registers
    * - slice inputs
      - func
-     - 166.9, u_slice7
-     - 73.5, u_slice2
-     - 398.0, u_slice7
-     - 24.3, u_slice2
+     - 170.4, u_slice7
+     - 69.9, u_slice2
+     - 400.5, u_slice7
+     - 21.6, u_slice2
      - lk_* input window -10 to 600 ps
    * - write bus
      - func
-     - 341.4, u_slice2
-     - 73.2, u_slice3
-     - 479.9, u_slice4
-     - 27.9, u_slice3
+     - 340.7, u_slice5
+     - 71.1, u_slice3
+     - 479.6, u_slice4
+     - 26.4, u_slice3
      - wr_* input window -10 to 600 ps
    * - reset
      - func
-     - 359.3, u_slice4
-     - 77.0, u_slice3
-     - 489.8, u_slice4
-     - 28.4, u_slice3
+     - 358.8, u_slice4
+     - 73.6, u_slice3
+     - 489.3, u_slice4
+     - 26.0, u_slice3
      - rst_n input window -10 to 600 ps; rst_n, reg_rst_n max delay 1000 ps, hold not checked
    * - scan
      - func
@@ -61,106 +61,106 @@ interface and the placement that has it, in ps.
      - scan_* input and output delay 4000 ps max, 0 ps min
    * - slice verdicts
      - func
-     - 530.6, u_slice7
-     - 46.0, u_slice0
-     - 600.2, u_slice7
-     - 40.3, u_slice0
+     - 527.2, u_slice7
+     - 45.9, u_slice0
+     - 597.8, u_slice7
+     - 40.0, u_slice0
      - sv_* output window -20 to 700 ps
    * - verdict port
      - func
-     - 255.6, top
-     - 136.7, top
-     - 410.8, top
-     - 58.5, top
+     - 259.6, top
+     - 135.1, top
+     - 413.4, top
+     - 56.5, top
      - verdict_* output delay 450 ps max, 0 ps min
    * - register port
      - func
-     - 4554.2, top
+     - 4553.0, top
      - 109.2, top
-     - 5187.4, top
+     - 5185.8, top
      - 22.0, top
      - reg_* input and output delay 4000 ps max, 0 ps min (reg_clk)
    * - key port
      - shift
-     - 9075.1, top
-     - 26.8, top
-     - 9259.8, top
-     - 16.7, top
+     - 9074.9, top
+     - 28.4, top
+     - 9258.6, top
+     - 18.2, top
      - key_* input delay 400 ps max, 0 ps min
    * - key broadcast
      - shift
-     - 9302.7, top
-     - 66.1, top
-     - 9491.0, top
-     - 30.1, top
+     - 9312.0, top
+     - 65.3, top
+     - 9499.4, top
+     - 29.7, top
      - one clk cycle, broadcast to column registers
    * - slice inputs
      - shift
-     - 166.9, u_slice7
-     - 73.5, u_slice2
-     - 398.0, u_slice7
-     - 24.3, u_slice2
+     - 170.4, u_slice7
+     - 69.9, u_slice2
+     - 400.5, u_slice7
+     - 21.6, u_slice2
      - lk_* input window -10 to 600 ps
    * - write bus
      - shift
-     - 341.4, u_slice2
-     - 73.2, u_slice3
-     - 479.9, u_slice4
-     - 27.9, u_slice3
+     - 340.7, u_slice5
+     - 71.1, u_slice3
+     - 479.6, u_slice4
+     - 26.4, u_slice3
      - wr_* input window -10 to 600 ps
    * - reset
      - shift
-     - 359.3, u_slice4
-     - 77.0, u_slice3
-     - 489.8, u_slice4
-     - 28.4, u_slice3
+     - 358.8, u_slice4
+     - 73.6, u_slice3
+     - 489.3, u_slice4
+     - 26.0, u_slice3
      - rst_n input window -10 to 600 ps; rst_n, reg_rst_n max delay 1000 ps, hold not checked
    * - scan
      - shift
-     - 1171.5, u_slice5
-     - 114.8, u_slice2
-     - 1306.8, u_slice5
-     - 58.8, u_slice2
+     - 1172.4, u_slice5
+     - 112.0, u_slice2
+     - 1306.5, u_slice5
+     - 55.9, u_slice2
      - scan_in* input window 0 to 5500 ps, scan_out* output window 0 to 5500 ps; scan_* input and output delay 4000 ps max, 0 ps min
    * - slice verdicts
      - shift
-     - 530.6, u_slice7
-     - 46.0, u_slice0
-     - 600.2, u_slice7
-     - 40.3, u_slice0
+     - 527.2, u_slice7
+     - 45.9, u_slice0
+     - 597.8, u_slice7
+     - 40.0, u_slice0
      - sv_* output window -20 to 700 ps
    * - verdict port
      - shift
-     - 9279.7, top
-     - 108.4, top
-     - 9412.6, top
-     - 52.3, top
+     - 9280.5, top
+     - 105.9, top
+     - 9414.4, top
+     - 50.9, top
      - verdict_* output delay 450 ps max, 0 ps min
    * - register port
      - shift
-     - 4555.5, top
+     - 4554.4, top
      - 108.2, top
-     - 5191.6, top
+     - 5190.1, top
      - 20.4, top
      - reg_* input and output delay 4000 ps max, 0 ps min (reg_clk)
 
 The check ends with ``flat_timing FAIL (1 failures)``.
 The first failures are:
 
-- pce_top func slow: hold WNS -1.5 ps, TNS -1.6 ps, 2 endpoints
+- pce_top func slow: hold WNS -0.8 ps, TNS -0.8 ps, 1 endpoints
 
 Run
 ---
 
 This file is written by ``make flat-timing-record`` (flow/scripts/flat_timing_summary.py)
-from the sessions in build/flat_timing, which ran on commit e3a18078f246 with uncommitted changes of the
+from the sessions in build/flat_timing, which ran on commit 8cd7f6e97ab4 of the
 repository. The full table, flat_timing.rst beside the sessions, has every placement and
 TT as well. The sessions read these databases:
 
-- ``build/pce_top/6_final.v`` (SHA-256 8bb8797da3e1e409)
-- ``build/pce_top/6_final.spef`` (SHA-256 b1c66dcbf63e754b)
+- ``build/pce_top/6_final.v`` (SHA-256 d6443db0275d9b77)
+- ``build/pce_top/6_final.spef`` (SHA-256 c6e63b5f52efd43f)
 - ``build/pce_slice/6_final.v`` (SHA-256 fc44338cc44f0e68)
-- ``build/pce_slice/6_final.spef`` (SHA-256 5d8335ca6721f96a)
+- ``build/pce_slice/6_final.spef`` (SHA-256 7bda600976cb9f81)
 
 The excerpt leaves out the paths that touch no interface and the slices' internal paths,
 which the summary beside the table lists. Hold is not checked on the asynchronous reset

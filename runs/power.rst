@@ -19,33 +19,33 @@ and write traffic differ, so the other seven placements are not measured on thei
      - Top and 8 slices idle
      - Top and 8 slices full
    * - Clock network
-     - 1.620
-     - 4.241
+     - 1.829
+     - 4.523
      - 0.006
      - 5.029
-     - 1.669
-     - 44.470
+     - 1.878
+     - 44.751
    * - Sequential
-     - 0.259
-     - 3.383
+     - 0.256
+     - 3.367
      - 0.011
      - 3.426
-     - 0.344
-     - 30.789
+     - 0.341
+     - 30.774
    * - Combinational
      - 0.007
-     - 6.931
+     - 6.972
      - 0.027
      - 2.590
      - 0.226
-     - 27.651
+     - 27.692
    * - Standard cells
-     - 1.886
-     - 14.555
+     - 2.093
+     - 14.862
      - 0.044
      - 11.044
-     - 2.239
-     - 102.910
+     - 2.446
+     - 103.217
    * - SRAM, Liberty view (estimate)
      - 0.000
      - 0.000
@@ -68,14 +68,14 @@ and write traffic differ, so the other seven placements are not measured on thei
      - 44.482
      - 432.500
    * - Total with the Liberty SRAM power (estimate)
-     - 1.886
-     - 14.555
+     - 2.093
+     - 14.862
      - 2.364
      - 61.867
-     - 20.800
-     - 509.490
+     - 21.008
+     - 509.797
 
-Idle standard-cell power is 2.18 % of full-rate standard-cell power, against a limit
+Idle standard-cell power is 2.37 % of full-rate standard-cell power, against a limit
 of 15 %. The check ends with ``idle_power PASS``.
 
 SRAM power
@@ -121,7 +121,7 @@ Run
 ---
 
 This file is written by ``make idle-power-record`` (flow/scripts/idle_power.py) on
-commit 55849610f715 of the repository, from these runs of ``signoff run --only power``:
+commit 1aec8c33ff2a of the repository, from these runs of ``signoff run --only power``:
 
 - pce_slice idle: ``build/idle_power/slice_idle``, test=idle from 16173 to 36173 ns
 - pce_slice full: ``build/idle_power/slice_full``, test=workload from 41152 to 61182 ns
@@ -131,7 +131,7 @@ commit 55849610f715 of the repository, from these runs of ``signoff run --only p
 The runs' stamps name these databases:
 
 - ``build/pce_slice/6_final.odb`` (SHA-256 7375272aaa6f3c5f)
-- ``build/pce_top/6_final.odb`` (SHA-256 fc52818145528a79)
+- ``build/pce_top/6_final.odb`` (SHA-256 7438c1c8ecf6492e)
 - ``build/pce_slice/pce_slice_typical.lib`` (SHA-256 9113c0cf1357b94b)
 
 Glitch power is left out, since the activity comes from a simulation without cell delays.

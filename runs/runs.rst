@@ -286,3 +286,14 @@ the standard-cell and macro area over the core. The record beside each row gives
      - 1 (corner spacing, M2)
      - not read
      - top_eco_8.rst
+   * - release-1.0
+     - 8cd7f6e
+     - both
+     - empty build/, both levels to GDS, whole sign-off of each level, own checks
+     - +16.9
+     - 0.0
+     - +4.5
+     - 0
+     - 0
+     - not read
+     - release_1_0.rst

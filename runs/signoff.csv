@@ -26,16 +26,16 @@ pce_top,bench_latency_cycles,29
 pce_top,bench_lookups_per_cycle,1
 pce_top,bench_workload_end_ns,61182
 pce_top,bench_workload_start_ns,41152
-pce_top,cell_area_um2,3282
+pce_top,cell_area_um2,3283.46
 pce_top,core_area_um2,452926
 pce_top,die_area_um2,463064
 pce_top,excepted_endpoints,1202
 pce_top,exceptions,10
-pce_top,hold_slack_ns,0.004199
+pce_top,hold_slack_ns,0.00452
 pce_top,max_delays_ns,1
 pce_top,period_ns,1
-pce_top,power_mw,535.716
-pce_top,setup_slack_ns,0.017849
+pce_top,power_mw,535.717
+pce_top,setup_slack_ns,0.016891
 pce_top,synth_cells,8650
 pce_top,timed_endpoints,20774
-pce_top,wire_length_um,635401
+pce_top,wire_length_um,635454

@@ -11,7 +11,7 @@ tables in idle lookup slots for a 100 MHz register port.
 
 ![Routed top: eight slices in two rows around the spine](doc/images/pce_top_routed.png)
 
-The seventh routed top after its ECO (987 x 469 um, scripts of commit e3a1807) with the fifth route of the slice
+Release 1.0's routed top (987 x 469 um, commit 8cd7f6e) with the slice's final route
 (236 x 210 um) in each of its eight places, drawn by `flow/scripts/layout_image.py` (`make
 top-final`) from both levels' final DEFs. Grey boxes are SRAM macros, blue are standard cells:
 the spine across the middle and the pin rows along the north edge are full of fill cells.
@@ -20,50 +20,46 @@ the spine across the middle and the pin rows along the north edge are full of fi
 
 ## Targets and results
 
-The design is **not signed off**. The rule slice is: its whole `signoff run` ends SIGNOFF PASS on
-its fourth and fifth routes, and again on this machine on route-5 (29 checks passed). The top is
-not: its seventh route, after an ECO that repairs on the extraction and routes only the changed
-nets with every other wire held (runs/top_eco_7.rst), meets setup and hold in both modes at every
-corner, the clock limits and lvs in sign-off, and misses slew on 3 spine repeaters (up to 351 ps
-against 320 ps), the router's corner-spacing rule at 152 places where the ECO's new wires meet
-held ones, and IR as sign-off's solver reads it. Flat timing finds
-every slice port budget met in all eight placements and misses the top's own hold on two key
-inputs by up to 1.5 ps at SS. Its whole run ends SIGNOFF FAIL on the deck's DRC (the same corner
-spacing, and two V7 rules at one place) and on the slack group's stale pending row, since removed. Every timing figure rests on the abstract SRAM views, and so does every power and IR
-figure, so they are estimates.
+The design is **not signed off**. Release 1.0 (runs/release_1_0.rst) built both levels from an
+empty build/. The rule slice's whole `signoff run` ends SIGNOFF PASS (29 checks passed). The
+top's ends SIGNOFF FAIL: 25 checks pass, among them setup and hold in both modes at every corner,
+the clock limits, lvs, and the deck's DRC and the router's rules with no marker; it misses slew
+on 4 spine repeaters (up to 355.2 ps against 320 ps) and IR as sign-off's solver reads it (a
+'tool:' row), and its routing and drc groups failed only on their pending rows, which had nothing
+left under them and are now removed. Flat timing finds every slice port budget met in all eight
+placements and misses the top's own hold on one key input by 0.8 ps at SS. Every timing, power
+and IR figure rests on the abstract SRAM views, so they are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | one lookup per cycle | 1.000 lookups per cycle over 20,000 cycles | bench `workload`, ac5c0c2 |
 | Key-to-verdict latency | at most 30 cycles | 29 cycles | bench `workload`, ac5c0c2 |
-| Slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed (whole `signoff run`, signoff 1.6d, 30 minutes) | slice route-5, run again at 69c1864 (a0c8062 and route-4, 7a6f5b2, passed too) |
+| Slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed (whole `signoff run`, signoff 1.6d, 35 minutes) | release 1.0 (slice final DEF byte for byte that of route-5, a0c8062) |
 | Setup at SS, 5% OCV, slice | slack >= 0 | +21.9 ps routed, extracted | slice route-5, a0c8062 |
 | Hold at SS, TT and FF, slice | slack >= 0 | +0.8 ps at FF, +8.1 ps at TT, +13.4 ps at SS | slice route-5, a0c8062 |
 | Clocks, slice | slew at most 60 ps at TT, port skew at most 50 ps | 27.4 ps, 32.9 ps | slice route-5, a0c8062 |
 | Static IR drop, slice | 0.5% per rail | 0.22% (VDD), 0.30% (VSS), each SRAM at 3 mW | slice route-5, a0c8062 |
 | Routing, slice | no DRC marker | no router marker, deck DRC clean | slice route-5, a0c8062 |
-| Setup at SS, 5% OCV, top | slack >= 0 | met in both modes at every corner; **+17.8 ps** at SS (+12.5 ps before the ECO) | top-eco-7, e3a1807 (whole `signoff run`, build/signoff/pce_top) |
-| Hold at SS, TT and FF, top | slack >= 0 | met in both modes at every corner; +4.2 ps at FF, +12.1 ps at TT, +19.0 ps at SS (-6.4 ps at FF before the ECO) | top-eco-7, e3a1807 (same run) |
-| Slew, top | at most 320 ps | **3 pins over** at SS (2 at TT): repeaters of the key broadcast along the spine, `wire9286/A` at 351.4 ps, `wire9276/A` 351.1 ps, `wire9256/A` 323.6 ps (the crossings' 997 ps is repaired) | top-eco-7, e3a1807 (same run) |
-| Clocks, top | slew at most 60 ps at TT, port skew at most 50 ps on `clk` | clock slew 31.9 ps at TT; port skew on `clk` 15.6 ps at SS (`reg_clk`, 100 MHz: 126.4 ps against its 500 ps) | top-eco-7, e3a1807 (same run) |
-| Routing, top | no DRC marker | **152 Corner Spacing markers** of the router's rules in the spine, where the ECO's new wires meet held ones (the held route's own check saw none); no net above M7; the deck's DRC finds the same corner spacing (M2.S.6 9, M3.S.6 139) and two V7 rules at one place (22 items) | top-eco-7, e3a1807 (same run) |
-| Flat timing and port budgets in all eight placements | no boundary path beyond its budget | **fails** with 1 item (5 before the ECO): the top's own hold on two key inputs, -1.5 ps and -0.2 ps at SS; every slice port budget is met | `make flat-timing` on top-eco-7 and slice route-5, e3a1807 (runs/flat_timing.rst) |
-| Scan shift through all 34 chains | every chain shifts | passes | `make check-scan-shift` on top-eco-7 and slice route-5, e3a1807 |
-| SLVT share | at most 28% of cells | 5.7% over both levels | `make check-slvt` on top-eco-7 and slice route-5, e3a1807 |
-| Idle standard-cell power (TT) | at most 15% of full-rate power | 2.18% (2.24 mW idle against 102.9 mW at full rate, both levels) | `make idle-power` on top-route-5 and slice route-5, 5584961 (runs/power.rst); not run again |
-| Channels between partitions | at most 12 um | 10.26 um | `make check-channels` on top-eco-7, e3a1807 |
-| Static IR drop, top | 1.5% per rail | sign-off: **2.36%** on VSS at the node where its solver attaches a slice's whole current, with each slice at its own run's 65.11 mW; own check with each slice's current spread over its pins: 0.70% (VDD) and 0.73% (VSS) at the slices' pins, 0.66% and 0.60% at the top's cells | top-eco-7, e3a1807 (same run); `make check-ir` on it |
+| Setup at SS, 5% OCV, top | slack >= 0 | met in both modes at every corner; **+16.9 ps** at SS | release 1.0, 8cd7f6e (whole `signoff run`) |
+| Hold at SS, TT and FF, top | slack >= 0 | met in both modes at every corner; +4.5 ps (worst) | release 1.0, 8cd7f6e (same run) |
+| Slew, top | at most 320 ps | **4 pins over** at SS: `wire9286/A` 355.2 ps, `wire9808/A` 336.3 ps, `g_column[1].u_column_register.data[1]_reg/D` 332.8 ps, `wire9256/A` 328.4 ps, along the spine | release 1.0, 8cd7f6e (same run) |
+| Clocks, top | slew at most 60 ps at TT, port skew at most 50 ps on `clk` | clock slew 31.9 ps at TT; port skew on `clk` 17.3 ps at SS (`reg_clk`, 100 MHz: 126.5 ps against its 500 ps) | release 1.0, 8cd7f6e (same run) |
+| Routing, top | no DRC marker | no router marker; the deck's DRC finds no rule broken on its 931 windows (the corner spacing and the V7 rules of the seventh top are gone) | release 1.0, 8cd7f6e (same run) |
+| Flat timing and port budgets in all eight placements | no boundary path beyond its budget | **fails** with 1 item: the top's own hold from `key_dst_addr[0]`, -0.8 ps at SS; every slice port budget is met | `make flat-timing`, release 1.0, 8cd7f6e (runs/flat_timing.rst) |
+| Scan shift through all 34 chains | every chain shifts | passes | `make check-scan-shift`, release 1.0, 8cd7f6e |
+| SLVT share | at most 28% of cells | 5.7% over both levels | `make checks`, release 1.0, 8cd7f6e |
+| Idle standard-cell power (TT) | at most 15% of full-rate power | 2.37% (2.45 mW idle against 103.2 mW at full rate, both levels) | `make idle-power`, release 1.0, 8cd7f6e (runs/power.rst) |
+| Channels between partitions | at most 12 um | 10.26 um | `make checks`, release 1.0, 8cd7f6e |
+| Static IR drop, top | 1.5% per rail | sign-off: **2.36%** on VSS (1.49% VDD) at the node where its solver attaches a slice's whole current, each slice at its own run's 65.11 mW; own check with each slice's current spread over its pins: 0.70% (VDD) and 0.73% (VSS) at the slices' pins, 0.66% and 0.60% at the top's cells | release 1.0, 8cd7f6e (same run); `make check-ir` on it |
 | Slice size | about 15,700 cells (first estimate 24,000), at most 48,000 | 15,658 cells and 18 macros | synth, 8dd81b0 |
 | Top's own logic | about 8,700 cells (first estimate 10,000), at most 20,000 | 8,658 cells synthesized (8,626 before the pipeline reset's copies) | synth, 31f1b3d |
 
-The top's figures come from the whole `signoff run signoff/pce_top.toml -j 12 --record` on the
-seventh top after its ECO (runs/top_eco_7.rst); the idle-power figure is from the fifth top and
-was not run again. The eighth top, routed on the fixed power grid (runs/top_route_8.rst, commit
-2214ea4), stopped in its ECO and gives no figure here.
+The top's figures come from release 1.0's whole `signoff run signoff/pce_top.toml -j 10 --record`
+(runs/release_1_0.rst); runs/top_eco_8.rst records the ECO's line-end patches.
 The runs are recorded in
 [runs/](runs/runs.rst): the slice's routes in runs/slice_route_2.rst, runs/slice_route_4.rst and
 runs/slice_route_5.rst, the top's in runs/top_route_1.rst to runs/top_route_7.rst,
-runs/top_eco_7.rst, runs/top_route_8.rst and runs/top_trial_3.rst; flat timing in runs/flat_timing.rst and power in runs/power.rst.
+runs/top_eco_7.rst, runs/top_route_8.rst, runs/top_eco_8.rst and runs/top_trial_3.rst, release 1.0 in runs/release_1_0.rst; flat timing in runs/flat_timing.rst and power in runs/power.rst.
 
 ## What is closed and what is open
 
@@ -84,12 +80,15 @@ Closed:
 - Constraints for `func` and `shift` with slice budgets derived from one clock plan, synthesis,
   scan, floorplans, power grids, placement, clock trees, routing, the incremental ECO stage,
   extraction and GDS of both levels, by `make`; hand-off views by `make handoff`.
-- On the seventh top after its ECO (runs/top_eco_7.rst): setup and hold in both modes at every
-  corner, the clock limits and lvs in sign-off, and every slice port budget in
-  flat timing in all eight placements and both modes. The ECO repairs on the extraction and routes
-  only the nets it changed, in a session of its own in which every other wire is held as fixed
-  shapes (`flow/scripts/eco_route.tcl`); on the top it routed 1,093 nets in 14 minutes and then 27
-  in 3, where the earlier ECO router rerouted the whole die and did not converge.
+- Release 1.0 from an empty build/ (runs/release_1_0.rst): the slice SIGNOFF PASS; on the top,
+  setup and hold in both modes at every corner, the clock limits, lvs, the deck's DRC and the
+  router's rules in sign-off, every slice port budget in flat timing in all eight placements and
+  both modes, scan shift, idle power, SLVT share and channels. The ECO repairs on the extraction
+  and routes only the nets it changed with every other wire held (`flow/scripts/eco_route.tcl`),
+  and its last step patches the line ends that the held route left at corner spacing
+  (`flow/scripts/eco_corners.tcl`, runs/top_eco_8.rst): 169 markers of the router's checker
+  before, none of sign-off's after. The hand-off views read back within 0.1 ps of sign-off on the
+  top (`make handoff`).
 - The project's own checks, each seen failing on a bad input: scan shift simulation through every
   chain (`make check-scan-shift`), flat timing with a table by interface and placement
   (`make flat-timing`), idle against full-rate power by group (`make idle-power`), the four-state
@@ -99,33 +98,23 @@ Closed:
   (runs/own_checks.rst).
 
 Open (each miss is listed in `signoff/pending`):
-- The top's slew on 3 repeaters of the key broadcast along the spine (up to 351.4 ps at SS against
-  320 ps): the ECO's first pass routed these nets again with 24 um to 104 um of M2, and the
-  resizer's repair judges slew on its own estimate, not on the extraction, so it left them. A
-  repeater rule tried on a copy moved the miss to two other repeaters and cost 10 ps of setup.
-- Flat timing (1 item, runs/flat_timing.rst): the top's own hold on two key inputs, -1.5 ps and
-  -0.2 ps at SS. Flat timing counts the key inputs from the mean clock arrival of every register,
-  the slices' included; the ECO padded them to 16 ps in the top's own timing, which was not enough.
+- The top's slew on 4 pins along the spine (up to 355.2 ps at SS against 320 ps), repeaters of
+  the key broadcast and a column register: the ECO's first pass routes these nets again beside its
+  new cells, the held route takes M2 for long runs where the spine's upper layers are full of held
+  wires, and the resizer's repair judges slew on its own estimate, not on the extraction, so it
+  leaves them. A repeater rule tried on a copy of the seventh top moved the miss to two other
+  repeaters and cost 10 ps of setup.
+- Flat timing (1 item, runs/flat_timing.rst): the top's own hold from `key_dst_addr[0]`, -0.8 ps
+  at SS. Flat timing counts the key inputs from the mean clock arrival of every register, the
+  slices' included, while the ECO pads them to 22 ps in the top's own timing.
 - The top's IR drop as sign-off measures it (2.36% on VSS, on every top since the third, and again
-  on this one with each slice at its own run's 65.11 mW): a fault of the command for hardened
+  on release 1.0 with each slice at its own run's 65.11 mW): a fault of the command for hardened
   blocks, whose solver attaches a slice's whole current at one node (pending row 'tool:'). The
-  project's own check stands in (`make check-ir`) and is no sign-off.
-- The top's routing: 152 Corner Spacing markers in the spine, between the ECO's new wires and held
-  ones. The router checks corner spacing from the corners of the net it routes, so while the
-  other nets are held, a held net's corner facing a new wire is not seen; the router's checker run
-  in the ECO's own session finds them (runs/top_route_8.rst). Two ways of routing the marker nets
-  again were tried and neither is on the main line yet.
-- The deck's DRC on the seventh top after its ECO: the routing group's corner spacing again
-  (M2.S.6 at 9 places, M3.S.6 at 139) and V7.S.1-2-3 and V7.W.1 at one place (842.7 um, 254.1 um),
-  where the top's VDD grid put two M7-to-M8 via arrays on one crossing. The grid script now keeps
-  one array a crossing (nine removed on VDD) and the eighth top was routed on it (same global-route
-  figures, 3 router markers), but its ECO stopped and the deck has not been run on it.
-- The top's ECO now pads the key inputs' hold to 22 ps for flat timing; not yet run to the end.
-- The tree-stage scripts now share their delay chains and reports (the stages' outputs are byte
-  for byte the same on both levels), so the next make runs both levels again from the clock tree.
-- Release 1.0 (a `make signoff` from a clean checkout) has not been run; the slice's fifth route
-  and the fourth top are the first builds from an empty build/. The hand-off views and
-  runs/handoff.rst still describe the third top, and the idle-power figures the fifth.
+  project's own check stands in (`make check-ir`, 0.73% at worst) and is no sign-off.
+- Release 1.0's run was started as one `make signoff` and then run in its parts, with the top's
+  ECO and later stages at a later commit than the stages before (runs/release_1_0.rst).
+  `signoff run --release` was not run. doc/integration.rst and doc/plan.rst give the seventh top's
+  figures, which release 1.0 moves by at most a few picoseconds and 0.3 mW.
 
 ## Building and testing
 

@@ -32,14 +32,14 @@ and IR figure rests on the abstract SRAM views, so they are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | one lookup per cycle | 1.000 lookups per cycle over 20,000 cycles | bench `workload`, ac5c0c2 |
-| Key-to-verdict latency | at most 30 cycles | 29 cycles | bench `workload`, ac5c0c2 |
+| Throughput | one lookup per cycle | 1.000 lookups per cycle over 20,000 cycles | bench `workload` in release 1.0, 8cd7f6e |
+| Key-to-verdict latency | at most 30 cycles | 29 cycles | bench `workload` in release 1.0, 8cd7f6e |
 | Slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed (whole `signoff run`, signoff 1.6d, 35 minutes) | release 1.0 (slice final DEF byte for byte that of route-5, a0c8062) |
-| Setup at SS, 5% OCV, slice | slack >= 0 | +21.9 ps routed, extracted | slice route-5, a0c8062 |
-| Hold at SS, TT and FF, slice | slack >= 0 | +0.8 ps at FF, +8.1 ps at TT, +13.4 ps at SS | slice route-5, a0c8062 |
-| Clocks, slice | slew at most 60 ps at TT, port skew at most 50 ps | 27.4 ps, 32.9 ps | slice route-5, a0c8062 |
-| Static IR drop, slice | 0.5% per rail | 0.22% (VDD), 0.30% (VSS), each SRAM at 3 mW | slice route-5, a0c8062 |
-| Routing, slice | no DRC marker | no router marker, deck DRC clean | slice route-5, a0c8062 |
+| Setup at SS, 5% OCV, slice | slack >= 0 | +21.9 ps routed, extracted | release 1.0 (slice as route-5, a0c8062) |
+| Hold at SS, TT and FF, slice | slack >= 0 | +0.8 ps at FF, +8.1 ps at TT, +13.4 ps at SS | release 1.0 (slice as route-5, a0c8062) |
+| Clocks, slice | slew at most 60 ps at TT, port skew at most 50 ps | 27.4 ps, 32.9 ps | release 1.0 (slice as route-5, a0c8062) |
+| Static IR drop, slice | 0.5% per rail | 0.22% (VDD), 0.30% (VSS), each SRAM at 3 mW | release 1.0 (slice as route-5, a0c8062) |
+| Routing, slice | no DRC marker | no router marker, deck DRC clean | release 1.0 (slice as route-5, a0c8062) |
 | Setup at SS, 5% OCV, top | slack >= 0 | met in both modes at every corner; **+16.9 ps** at SS | release 1.0, 8cd7f6e (whole `signoff run`) |
 | Hold at SS, TT and FF, top | slack >= 0 | met in both modes at every corner; +4.5 ps (worst) | release 1.0, 8cd7f6e (same run) |
 | Slew, top | at most 320 ps | **4 pins over** at SS: `wire9286/A` 355.2 ps, `wire9808/A` 336.3 ps, `g_column[1].u_column_register.data[1]_reg/D` 332.8 ps, `wire9256/A` 328.4 ps, along the spine | release 1.0, 8cd7f6e (same run) |
@@ -51,8 +51,8 @@ and IR figure rests on the abstract SRAM views, so they are estimates.
 | Idle standard-cell power (TT) | at most 15% of full-rate power | 2.37% (2.45 mW idle against 103.2 mW at full rate, both levels) | `make idle-power`, release 1.0, 8cd7f6e (runs/power.rst) |
 | Channels between partitions | at most 12 um | 10.26 um | `make checks`, release 1.0, 8cd7f6e |
 | Static IR drop, top | 1.5% per rail | sign-off: **2.36%** on VSS (1.49% VDD) at the node where its solver attaches a slice's whole current, each slice at its own run's 65.11 mW; own check with each slice's current spread over its pins: 0.70% (VDD) and 0.73% (VSS) at the slices' pins, 0.66% and 0.60% at the top's cells | release 1.0, 8cd7f6e (same run); `make check-ir` on it |
-| Slice size | about 15,700 cells (first estimate 24,000), at most 48,000 | 15,658 cells and 18 macros | synth, 8dd81b0 |
-| Top's own logic | about 8,700 cells (first estimate 10,000), at most 20,000 | 8,658 cells synthesized (8,626 before the pipeline reset's copies) | synth, 31f1b3d |
+| Slice size | about 15,700 cells (first estimate 24,000), at most 48,000 | 15,658 cells and 18 macros | release 1.0, 8cd7f6e (synthesis, as 8dd81b0) |
+| Top's own logic | about 8,700 cells (first estimate 10,000), at most 20,000 | 8,650 cells synthesized | release 1.0, 8cd7f6e (synthesis of 31f1b3d's RTL) |
 
 The top's figures come from release 1.0's whole `signoff run signoff/pce_top.toml -j 10 --record`
 (runs/release_1_0.rst); runs/top_eco_8.rst records the ECO's line-end patches.

@@ -52,7 +52,7 @@ and IR figure rests on the abstract SRAM views, so they are estimates.
 | Channels between partitions | at most 12 um | 10.26 um | `make checks`, release 1.0, 8cd7f6e |
 | Static IR drop, top | 1.5% per rail | sign-off: **2.36%** on VSS (1.49% VDD) at the node where its solver attaches a slice's whole current, each slice at its own run's 65.11 mW; own check with each slice's current spread over its pins: 0.70% (VDD) and 0.73% (VSS) at the slices' pins, 0.66% and 0.60% at the top's cells | release 1.0, 8cd7f6e (same run); `make check-ir` on it |
 | Slice size | about 15,700 cells (first estimate 24,000), at most 48,000 | 15,658 cells and 18 macros | release 1.0, 8cd7f6e (synthesis, as 8dd81b0) |
-| Top's own logic | about 8,700 cells (first estimate 10,000), at most 20,000 | 8,650 cells synthesized | release 1.0, 8cd7f6e (synthesis of 31f1b3d's RTL) |
+| Top's own logic | about 8,700 cells (first estimate 10,000), at most 20,000 | 8,650 cells synthesized | release 1.0, 8cd7f6e (synthesis) |
 
 The top's figures come from release 1.0's whole `signoff run signoff/pce_top.toml -j 10 --record`
 (runs/release_1_0.rst); runs/top_eco_8.rst records the ECO's line-end patches.

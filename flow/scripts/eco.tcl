@@ -214,23 +214,109 @@ proc route_held {pass} {
 # buffers. The seventh top's two worst crossings had detoured 124 um and 180 um on M2 and M3 near
 # their ends (997 ps of slew); routed again alone with every other wire held, each took one M7 run
 # with under 2 um elsewhere. Such nets are routed again.
-proc planned_nets_over_limits {} {
+proc pins_over_limits {checks} {
   set file $::report.limits.rpt
-  tee -quiet -file $file {report_check_types -max_slew -max_capacitance -violators}
+  tee -quiet -file $file [list report_check_types {*}$checks -violators]
   set stream [open $file]
   set found {}
   while {[gets $stream line] >= 0} {
     if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
       set iterm [$::block findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]
-          && [lsearch -exact $found [$iterm getNet]] < 0} {
-        lappend found [$iterm getNet]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [lsearch -exact $found $iterm] < 0} {
+        lappend found $iterm
       }
     }
   }
   close $stream
   file delete $file
   return $found
+}
+
+proc planned_nets_over_limits {} {
+  set found {}
+  foreach iterm [pins_over_limits {-max_slew -max_capacitance}] {
+    if {[[$iterm getNet] isDoNotTouch] && [lsearch -exact $found [$iterm getNet]] < 0} {
+      lappend found [$iterm getNet]
+    }
+  }
+  return $found
+}
+
+# Repeaters on long routed wires over the slew limit (ECO_SLEW_REPEATERS names the buffer cell)
+# The resizer times its repairs on its own estimate of each net's tree, so a net that the held
+# route laid along M2 (46 ohm/um, against 12 to 20 on M4 to M7) keeps its extracted slew miss:
+# the eighth top and release 1.0 kept four load pins at 336 to 355 ps against 320 ps through both
+# passes, each on a net that the first pass had routed again beside its new cells. Such a wire's
+# own RC sets the slew, whatever drives it, so a repeater goes halfway between the driver and the
+# loads over the limit, and takes those loads; the net's other loads stay. A point over a
+# hardened block is moved to a corner of the driver's and loads' box that is not, so that the
+# legalizer finds a row nearby.
+proc insert_slew_repeaters {pass cell} {
+  set blocks {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks [$inst getBBox]
+    }
+  }
+  set loads {}
+  foreach iterm [pins_over_limits -max_slew] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"
+        || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    dict lappend loads [$net getName] $iterm
+  }
+  set added {}
+  dict for {name iterms} $loads {
+    set net [$::block findNet $name]
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      }
+    }
+    if {[llength $drivers] != 1} {
+      continue
+    }
+    lassign [[lindex $drivers 0] getAvgXY] found x0 y0
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x1 [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y1 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set point {}
+    foreach candidate [list [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+        [list $x0 $y1] [list $x1 $y0]] {
+      lassign $candidate x y
+      set inside 0
+      foreach box $blocks {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        set point $candidate
+        break
+      }
+    }
+    if {$point eq ""} {
+      continue
+    }
+    set index [llength $added]
+    set pins [lmap iterm $iterms {get_pins [$iterm getName]}]
+    insert_buffer -buffer_cell $cell -net [get_nets $name] -load_pins $pins \
+      -location [lmap v $point {ord::dbu_to_microns $v}] \
+      -buffer_name eco_slew_${pass}_$index -net_name eco_slew_net_${pass}_$index
+    lappend added [list $name [llength $iterms] \
+      [format "%.1f %.1f" {*}[lmap v $point {ord::dbu_to_microns $v}]]]
+  }
+  return $added
 }
 
 # Signal nets with a wire above the level's top layer
@@ -339,6 +425,11 @@ for {set pass $first_pass} {$pass <= $max_passes
     source $::env(FLOW_DIR)/scripts/eco_hold.tcl
     lassign [pad_input_hold {*}$::env(ECO_INPUT_HOLD)] ends pads
     puts "eco pass $pass: $pads hold buffers on $ends endpoints from $::env(ECO_INPUT_HOLD)"
+  }
+  if {[info exists ::env(ECO_SLEW_REPEATERS)]} {
+    foreach entry [insert_slew_repeaters $pass $::env(ECO_SLEW_REPEATERS)] {
+      puts "eco pass $pass: slew repeater on [lindex $entry 0] for [lindex $entry 1] loads at [lindex $entry 2]"
+    }
   }
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0 -max_passes 5

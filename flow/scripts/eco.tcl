@@ -221,7 +221,15 @@ proc pins_over_limits {checks} {
   set found {}
   while {[gets $stream line] >= 0} {
     if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      # The report prints names as written in the netlist, and the database keeps the brackets
+      # of a generate block's name escaped (g_column\[1\].u_column_register...).
       set iterm [$::block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$::block findITerm [string map {[ \\[ ] \\]} $pin]]
+      }
+      if {$iterm eq "NULL"} {
+        puts "eco: $pin over a limit is not a cell pin of the database"
+      }
       if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [lsearch -exact $found $iterm] < 0} {
         lappend found $iterm
       }

@@ -297,3 +297,14 @@ the standard-cell and macro area over the core. The record beside each row gives
      - 0
      - not read
      - release_1_0.rst
+   * - top-eco-9
+     - 7401d54
+     - both
+     - empty build/ on a new machine: slice to GDS with whole sign-off and ``--release`` (both SIGNOFF PASS); top's route as release 1.0, ECO with slew repeaters, a third pass and 30 ps key padding; sign-off's timing, electrical and routing groups
+     - +0.1
+     - 0.0
+     - +4.2
+     - 0
+     - 2 shorts, 4 end-of-line (M3)
+     - not read
+     - top_eco_9.rst

@@ -98,4 +98,21 @@ against 3 (355.2 ps against 351.4 ps), flat timing 1 item at -0.8 ps against -1.
 2.37% against 2.18% (the fifth top), IR unchanged. runs/signoff.csv holds the top's new figures;
 the slice's are unchanged.
 
-``signoff run --release`` was not run, since no level of the top is free of open items.
+``signoff run --release`` was not run on the top, which has open items.
+
+The slice under the release bars
+--------------------------------
+
+The slice has no open item, so ``signoff run signoff/pce_slice.toml --release`` ran on it, on a
+rebuild of both levels from an empty build/ on a new machine at commit 7401d54 (run top-eco-9,
+runs/top_eco_9.rst). Commit 7401d54 changes no file that the slice's stages read but
+flow/scripts/eco.tcl, whose new step the slice does not use. The rebuild's whole
+``signoff run signoff/pce_slice.toml -j 4 --record`` ended SIGNOFF PASS (28 passed, 2,055 s)
+with the figures of release 1.0 (runs/signoff.csv unchanged), and the release run:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS pce_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+in 2,081 s at ``-j 4``, with setup +21.9 ps at SS and hold +0.8 ps at FF.

@@ -34,7 +34,7 @@ and IR figure rests on the abstract SRAM views, so they are estimates.
 |---|---|---|---|
 | Throughput | one lookup per cycle | 1.000 lookups per cycle over 20,000 cycles | bench `workload` in release 1.0, 8cd7f6e |
 | Key-to-verdict latency | at most 30 cycles | 29 cycles | bench `workload` in release 1.0, 8cd7f6e |
-| Slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed (whole `signoff run`, signoff 1.6d, 35 minutes) | release 1.0 (slice final DEF byte for byte that of route-5, a0c8062) |
+| Slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed (whole `signoff run`, signoff 1.6d, 35 minutes); `signoff run --release` SIGNOFF PASS on a rebuild with the same figures | release 1.0 (slice final DEF byte for byte that of route-5, a0c8062); `--release` on top-eco-9, 7401d54 |
 | Setup at SS, 5% OCV, slice | slack >= 0 | +21.9 ps routed, extracted | release 1.0 (slice as route-5, a0c8062) |
 | Hold at SS, TT and FF, slice | slack >= 0 | +0.8 ps at FF, +8.1 ps at TT, +13.4 ps at SS | release 1.0 (slice as route-5, a0c8062) |
 | Clocks, slice | slew at most 60 ps at TT, port skew at most 50 ps | 27.4 ps, 32.9 ps | release 1.0 (slice as route-5, a0c8062) |
@@ -76,7 +76,8 @@ Closed:
   of 20 in control logic) at the top and 30 of 30 (20 of 20) in the slice. The top's survivors are
   shown equivalent at the ports or invisible in the check's simulator in runs/rtl_freeze.rst.
 - The rule slice: SIGNOFF PASS on route-4 (runs/slice_route_4.rst) and on route-5, built from an
-  empty build/ (runs/slice_route_5.rst).
+  empty build/ (runs/slice_route_5.rst); rebuilt from an empty build/ on a new machine, the same
+  figures, and `signoff run --release` ends SIGNOFF PASS (29 passed; runs/release_1_0.rst).
 - Constraints for `func` and `shift` with slice budgets derived from one clock plan, synthesis,
   scan, floorplans, power grids, placement, clock trees, routing, the incremental ECO stage,
   extraction and GDS of both levels, by `make`; hand-off views by `make handoff`.
@@ -102,18 +103,21 @@ Open (each miss is listed in `signoff/pending`):
   the key broadcast and a column register: the ECO's first pass routes these nets again beside its
   new cells, the held route takes M2 for long runs where the spine's upper layers are full of held
   wires, and the resizer's repair judges slew on its own estimate, not on the extraction, so it
-  leaves them. A repeater rule tried on a copy of the seventh top moved the miss to two other
-  repeaters and cost 10 ps of setup.
+  leaves them. A repeater rule halfway along each such net, tried by hand on a copy of the seventh
+  top and in make with a third pass on a rebuild (runs/top_eco_9.rst), moved the misses each time
+  (to 470.7 ps on another repeater), took setup down to +0.1 ps and left two shorts, so it is off.
 - Flat timing (1 item, runs/flat_timing.rst): the top's own hold from `key_dst_addr[0]`, -0.8 ps
   at SS. Flat timing counts the key inputs from the mean clock arrival of every register, the
-  slices' included, while the ECO pads them to 22 ps in the top's own timing.
+  slices' included, while the ECO pads them to 22 ps in the top's own timing. Padded to 30 ps
+  over three passes (runs/top_eco_9.rst), flat timing passed with +42.3 ps on the key port, on a
+  top that missed otherwise.
 - The top's IR drop as sign-off measures it (2.36% on VSS, on every top since the third, and again
   on release 1.0 with each slice at its own run's 65.11 mW): a fault of the command for hardened
   blocks, whose solver attaches a slice's whole current at one node (pending row 'tool:'). The
   project's own check stands in (`make check-ir`, 0.73% at worst) and is no sign-off.
 - Release 1.0's run was started as one `make signoff` and then run in its parts, with the top's
   ECO and later stages at a later commit than the stages before (runs/release_1_0.rst).
-  `signoff run --release` was not run. doc/integration.rst and doc/plan.rst give the seventh top's
+  `signoff run --release` was not run on the top; on the slice it passes. doc/integration.rst and doc/plan.rst give the seventh top's
   figures, which release 1.0 moves by at most a few picoseconds and 0.3 mW.
 
 ## Building and testing

@@ -132,6 +132,12 @@ Against release 1.0: setup +0.1 ps against +16.9 ps, slew 2 pins with the worst 
 against 4 pins at 355.2 ps, and two shorts and four end-of-line markers where release 1.0 had
 none. The drc, ir and function groups were not run on this build.
 
+``make flat-timing`` on the same build (375 s) ends ``flat_timing PASS``: the key port's worst hold
+at SS in ``func`` is +42.3 ps (release 1.0: -0.8 ps) and its setup +148.5 ps, and every slice port
+budget is met in all eight placements. The 30 ps padding, over three passes with 203 key input
+buffers in all, is what moved it; whether two passes at 30 ps without the repeaters do the same is
+not known from this run.
+
 Cause
 -----
 

@@ -308,3 +308,14 @@ the standard-cell and macro area over the core. The record beside each row gives
      - 2 shorts, 4 end-of-line (M3)
      - not read
      - top_eco_9.rst
+   * - top-eco-10
+     - 27f5967
+     - top
+     - top-eco-9's route and first pass, two ECO passes at 30 ps key padding without repeaters; sign-off's timing, electrical and routing groups, flat timing
+     - +14.8
+     - 0.0
+     - +4.2
+     - 0
+     - 1 end-of-line pair (M3, 4 markers)
+     - not read
+     - top_eco_9.rst

@@ -161,3 +161,40 @@ again alone closed the crossings but does not reach the spine's repeaters. What 
 route itself: the held route's layer choice in the spine, which a change of the ECO's global-route
 layer adjustment above M3, or a route of the changed nets without the 1 um neighbours, would
 address; neither has been tried.
+
+Two passes at 30 ps, without the repeaters (top-eco-10, branch eco-pad-30)
+--------------------------------------------------------------------------
+
+Commit 27f5967 (branch eco-pad-30) keeps release 1.0's ECO, two passes and no repeaters, with the
+key inputs padded to 30 ps. It ran by ``make -o build/pce_slice/stamps/5_3_eco top-final
+top-abstract`` on a copy of the build above, so that the slice's ECO, whose stamp holds eco.tcl of
+7401d54, was not run again for commit 63b4e1b's lookup change, which the slice does not use; every
+stage before the top's ECO was kept by its stamp. Pass 1 was the one above; pass 2 added 14 key
+input buffers and one of the resizer's and routed 341 nets to no marker (setup +14.8 ps, hold
++4.2 ps, two slew misses). The corner step read 199 markers of the router's checker, patched 187
+and 3, and left 14 (10 Lef58EolKeepOut, 2 Lef58SpacingEndOfLine, 1 Metal Spacing, 1 Min Width).
+
+.. code-block:: text
+
+   OPEN  electrical   9 of 13 items passed
+         fail slew/func/SS: 2 pins over; worst wire9808/A 0.3217 ns (at most 0.32), wire9256/A 0.3213 ns
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  clocks       16 of 16 items passed
+   FAIL  routing      5 of 7 items passed
+         fail rules/Lef58EolKeepOut/M3: 3 (_01913_ and _01918_ at 364.500 235.663 um and two more points of the pair)
+         fail rules/Lef58SpacingEndOfLine/M3: 1 (the same pair)
+   figures: setup_slack_ns=0.014802 hold_slack_ns=0.004233
+
+``make flat-timing`` on it (458 s): ``flat_timing PASS``, the key port's hold at SS +34.5 ps and
+setup +136.9 ps.
+
+Against release 1.0: setup +14.8 ps against +16.9 ps, hold +4.2 ps against +4.5 ps, slew 2 pins
+1.7 ps and 1.3 ps over against 4 pins up to 35.2 ps over, flat timing passed against -0.8 ps, and
+one end-of-line pair on M3 (``_01913_``, ``_01918_``) where release 1.0 had no marker. The pair
+comes from the first pass (top-eco-9 has it too); the corner step patches only Corner Spacing,
+and release 1.0's checker had kept four Lef58EolKeepOut markers that sign-off did not report.
+The drc, ir and function groups were not run. The Makefile on main stays at release 1.0's 22 ps,
+since this build is not through a whole sign-off and breaks the routing rules that release 1.0
+meets; the end-of-line pair is the next thing to clear before the 30 ps setting is taken.

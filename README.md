@@ -110,7 +110,9 @@ Open (each miss is listed in `signoff/pending`):
   at SS. Flat timing counts the key inputs from the mean clock arrival of every register, the
   slices' included, while the ECO pads them to 22 ps in the top's own timing. Padded to 30 ps
   over three passes (runs/top_eco_9.rst), flat timing passed with +42.3 ps on the key port, on a
-  top that missed otherwise.
+  top that missed otherwise; over release 1.0's two passes (top-eco-10, branch eco-pad-30) it
+  passed with +34.5 ps, with slew 1.7 ps over on 2 pins, but left one end-of-line pair on M3 in
+  sign-off's routing group and has had no whole sign-off run, so the Makefile stays at 22 ps.
 - The top's IR drop as sign-off measures it (2.36% on VSS, on every top since the third, and again
   on release 1.0 with each slice at its own run's 65.11 mW): a fault of the command for hardened
   blocks, whose solver attaches a slice's whole current at one node (pending row 'tool:'). The

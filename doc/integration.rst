@@ -29,8 +29,8 @@ Ports and pin sides
      - ``clk``
      - output delay 450 ps
    * - north
-     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``,
-       ``reg_rst_n`` (76 pins)
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+       (75 pins)
      - ``reg_clk``
      - input and output delay 4.0 ns
    * - north
@@ -38,9 +38,10 @@ Ports and pin sides
      - the chain's clock, in ``shift``
      - input and output delay 4.0 ns
    * - north centre
-     - ``clk``, ``reg_clk``, ``rst_n``
+     - ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``
      -
-     -
+     - ``rst_n`` and ``reg_rst_n`` asynchronous: input delay 0 ps, at most 1,000 ps to the first
+       synchronizer stage, no hold check
 
 The budgets assume that each input is driven by a ``BUFx4_ASAP7_75t_R`` and that each output sees 4
 fF (``verdict_*``) or 10 fF (all other outputs). The key and verdict ports are registered next to
@@ -86,9 +87,8 @@ its own:
 * The management block has the same 0 ps minimum on the ``reg_*`` ports against ``reg_clk``, and
   the scan ports in ``shift``.
 
-Note that flat timing still reads the block's own hold on two key inputs 1.5 ps and 0.2 ps short
-at SS (see Open items), so until that is closed the parser should not change ``key_*`` right at
-the reference.
+Note that flat timing still reads the block's own hold on a key input short at SS (see Open
+items), so until that is closed the parser should not change ``key_*`` right at the reference.
 
 The insertion delay is the mean register arrival behind the edge at the block's pin. It grows with
 the slew of that edge, so the abstract stage writes it for a range of slews into the
@@ -141,11 +141,13 @@ read them back at commit 5154ae8. The arrivals and skews come from the clocks gr
 run's whole sign-off (``signoff run signoff/pce_top.toml``, signoff 1.6d, on slice route-5's
 views). The ``reg_clk`` tree is not balanced to the ``clk`` tree, since the two are asynchronous.
 
-The chip need not gate ``clk`` while the engine is idle. One root clock gate per slice, in the
-spine, closes whenever no key or write is in flight in the slices and no reset is asserted or
-still passing down the pipeline, and the stage registers and macros inside a slice are enabled only when they have work.
-Only the top's register tree up to those gates and the few flip-flops that watch for the next key,
-write or reset stay clocked. The supply current of the idle block is given under Power grid.
+The chip need not gate ``clk`` while the engine is idle. It may stop ``clk`` while no key, table
+write or reset is in flight, and ``reg_clk`` while no access is pending. One root clock gate per
+slice, in the spine, closes whenever no key or write is in flight in the slices and no reset is
+asserted or still passing down the pipeline, and the stage registers and macros inside a slice are
+enabled only when they have work. Only the top's register tree up to those gates and the few
+flip-flops that watch for the next key, write or reset stay clocked. The supply current of the idle
+block is given under Power grid.
 
 Resets
 ------
@@ -426,10 +428,11 @@ The following rests on estimates or was not analysed:
 Open items
 ----------
 
-The block is not signed off. The top's last whole sign-off run (run top-eco-7, signoff 1.6d) ended
-``SIGNOFF FAIL pce_top (not signed off): 24 passed; failed: drc, slack; open: routing, ir,
-electrical``, where the slack group failed only on a stale pending row, since removed. The slice's
-own run ends SIGNOFF PASS. The rows below stand in the project's pending list, and while any of them
+The block is not signed off. The top's last whole sign-off run (release 1.0, signoff 1.6d) ended
+``SIGNOFF FAIL pce_top (not signed off): 25 passed; failed: routing, drc; open: ir, electrical``,
+where routing and drc failed only because nothing failed under their pending rows, since removed:
+the router's checker finds no marker and the deck breaks no rule it judges. The slice's own run
+ends SIGNOFF PASS. The rows below stand in the project's pending list, and while any of them
 stands the design is not signed off.
 
 .. list-table::
@@ -439,25 +442,15 @@ stands the design is not signed off.
      - What stands
      - Figure
    * - ``flat_timing``
-     - the top's own hold from two key inputs to their input registers in flat timing, where the
-       key inputs count from the mean arrival of every register of the flat netlist; every slice
-       port budget passes in all eight placements
-     - -1.5 ps (``key_dst_addr[20]``) and -0.2 ps (``key_dst_addr[0]``) at SS in ``func``
+     - the top's own hold from one key input to its input register in flat timing, where the key
+       inputs count from the mean arrival of every register of the flat netlist; every slice port
+       budget passes in all eight placements
+     - -0.8 ps (``key_dst_addr[0]`` to ``u_key_input.key[54]_reg``) at SS in ``func``
    * - ``pce_top:electrical``
-     - slew on three repeaters of the key broadcast in the spine, each about 138 um behind a
-       ``BUFx16f`` driver
-     - 351.4, 351.1 and 323.6 ps at SS, against 320 ps
+     - slew on four pins along the spine: three repeaters of the key broadcast and the input of a
+       column register
+     - 355.2, 336.3, 332.8 and 328.4 ps at SS, against 320 ps
    * - ``pce_top:ir``
-     - sign-off's solver feeds each slice's current in at one node (a fault of the tool)
+     - sign-off's solver feeds each slice's current in at one node (a fault of the tool);
+       ``make check-ir``, which spreads each slice's current over its pins, reads 0.73% on ``VSS``
      - 2.36% on ``VSS`` at ``u_slice2``, against 1.5%
-   * - ``pce_top:routing``
-     - the router's corner-spacing rule in the spine, where the ECO's new wires meet held ones
-     - 152 markers (139 on M3, 9 on M2, 2 on M4, 2 on M5)
-   * - ``pce_top:drc``
-     - the deck's corner spacing at the same places, and two M7-to-M8 via arrays of the ``VDD`` grid
-       on one crossing at (842.7, 254.1) um
-     - M2.S.6 9, M3.S.6 139, V7.S.1-2-3 14, V7.W.1 8
-
-The grid script now removes the smaller array of such a pair, and the ECO pads the key inputs' hold
-further, but neither has been through a whole sign-off run yet. The figures above will change
-with the next build of the top.

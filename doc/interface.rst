@@ -401,9 +401,9 @@ The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
 until it samples ``reg_ack`` = 1. The port carries out the access at the first rising edge of
 ``reg_clk`` at which it samples ``reg_req`` = 1 while ``reg_ack`` is 0, and drives ``reg_ack`` = 1
 (with ``reg_rdata`` for a read) for exactly one cycle after that edge. The master may keep
-``reg_req`` high for the next access after the cycle in which it saw ``reg_ack``, so one access takes
-two cycles. ``reg_rdata`` is 0 while ``reg_ack`` is 0. Every access is acknowledged, including one
-that is refused or that hits an unused address.
+``reg_req`` high for the next access after the cycle in which it saw ``reg_ack``, so one access
+takes two cycles. ``reg_rdata`` is 0 while ``reg_ack`` is 0 and when ``reg_ack`` answers a write.
+Every access is acknowledged, including one that is refused or that hits an unused address.
 
 Registers
 ~~~~~~~~~
@@ -459,8 +459,9 @@ Registers
 
 Unused bits read 0. A read of an unused address returns 0 and a write to one does nothing. Writing 1
 to ``STATUS.busy`` has no effect. The power-on reset of the core counts as a core reset, so after
-power-up ``STATUS`` reads 0x9 until the register side has seen the core leave reset, and 0x8 after.
-``PARAM`` gives ``ENTRIES_PER_SET`` as built.
+power-up ``STATUS`` may read 0x1 in the first four cycles of ``reg_clk`` after the register side
+leaves reset, then 0x9 until it has seen the core leave reset, and 0x8 after. ``PARAM`` gives
+``ENTRIES_PER_SET`` as built.
 
 Table writes
 ~~~~~~~~~~~~
@@ -481,11 +482,14 @@ Inside the core, each word is written in an idle slot, a rising edge of ``clk`` 
 sampled (``key_valid`` = 0). Every memory of the slice is written as that idle slot passes the
 memory's read stage. With all slices targeted, a word is written in every slice in the same idle
 slot. For one word, there is one idle slot such that every key sampled before it sees the old word
-and every key sampled after it sees the new one. Which idle slot the engine takes is
-not specified, and a word waits as long as keys arrive at every edge. The words of a repeat write
-take effect one after the other in address order, and a key sampled between them sees some words
-new and the rest old. A multi-word update is not atomic, so the rule compiler must leave the tables
-consistent after every single word.
+and every key sampled after it sees the new one. The first word takes an idle slot no later than the
+first one from the sixth rising edge of ``clk`` after ``START`` is carried out, and each later word
+no later than the first idle slot that comes *d* + 4 or more edges after the previous word's, where
+*t* + *d* is its memory's write edge under Rule slice ports (*d* = 15 for a number that writes no
+memory). A word waits as long as keys arrive at every edge. The words of a repeat write take effect
+one after the other in address order, and a key sampled between them sees some words new and the
+rest old. A multi-word update is not atomic, so the rule compiler must leave the tables consistent
+after every single word.
 
 Resets
 ------
@@ -499,33 +503,37 @@ Core reset (``rst_n``)
 The core enters reset at the second or third rising edge of ``clk`` after ``rst_n`` falls. Keys
 sampled after ``rst_n`` falls are dropped, and while the core is in reset ``verdict_valid`` is 0. A
 key sampled in the 30 cycles before ``rst_n`` falls may be lost, but every verdict that is given is
-correct. The core leaves
-reset at the third rising edge of ``clk`` after ``rst_n`` rises: a key sampled at that edge is the first
-one classified, and keys sampled at the two edges before it are dropped.
+correct. The core leaves reset at the third rising edge of ``clk`` after ``rst_n`` rises: a key
+sampled at that edge is the first one classified, unless ``rst_n`` has fallen again by then, and
+keys sampled at the two edges before it are dropped.
 
 A table write that is running when the core is reset is cut off. Some of its words may have been
 written and the rest not. The register side then sets ``STATUS.aborted`` and ``STATUS.core reset
-seen`` and ends the write. Every core reset sets ``STATUS.core reset seen``, even with no write
-running. ``STATUS.busy`` reads 1 while the core is in reset and until the register side has seen the
-core leave it, and a start in that time is refused. A write is never carried out twice: the core
-accepts a new start only after it has seen the register side's request low. If the reset falls
-between the end of the write and the moment the register side sees it end, ``STATUS.aborted`` may
-be set although every word was written. The staging registers are not cleared by a core reset, so
-a write staged beforehand can be started as soon as busy falls.
+seen`` and ends the write. Every core reset sets ``STATUS.core reset seen`` from the sixth rising
+edge of ``reg_clk`` after ``rst_n`` falls, even with no write running, and writing 1 to it has no
+effect until the register side has seen the core leave reset. ``STATUS.busy`` reads 1 from the fifth
+rising edge of ``reg_clk`` after ``rst_n`` falls until the register side has seen the core leave
+reset, and a start in that time is refused. A start carried out at one of the four edges before is
+acknowledged without ``STATUS.refused``, is not run, and sets ``STATUS.aborted``. A write is never
+carried out twice: the core accepts a new start only after it has seen the register side's request
+low. If the reset falls between the end of the write and the moment the register side sees it end,
+``STATUS.aborted`` may be set although every word was written. The staging registers are not cleared
+by a core reset, so a write staged beforehand can be started as soon as busy falls.
 
 Register-port reset (``reg_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The register side enters reset at the second or third rising edge of ``reg_clk`` after ``reg_rst_n``
 falls, and an access that ends in that time may be lost. While the register side is in reset,
-``reg_ack`` and ``reg_rdata`` are 0 and no request is taken.
-The register side leaves reset at the third rising edge of ``reg_clk`` after ``reg_rst_n`` rises: a
-request sampled at that edge is the first one carried out. The reset clears the staging registers
-and the sticky status bits. A table write that is running in the core is not stopped, and completes
-normally. ``STATUS.busy`` reads 1 from the end of the reset until the register side has seen the
-core idle (at least until the core's write has finished, and for a few cycles even with no write), and
-starts and staging writes are refused until then, so a write staged after the reset cannot be lost
-or taken as done by the earlier write.
+``reg_ack`` and ``reg_rdata`` are 0 and no request is taken. The register side leaves reset at the
+third rising edge of ``reg_clk`` after ``reg_rst_n`` rises: a request sampled at that edge is the
+first one carried out. The reset clears the staging registers and the sticky status bits. A table
+write that is running in the core is not stopped, and completes normally. If a core reset then cuts
+it off, only ``STATUS.core reset seen`` is set. ``STATUS.busy`` reads 1 from the end of the reset
+until the register side has seen the core idle (at least until the core's write has finished, and
+for the first two cycles of ``reg_clk`` when no write is running), and starts and staging writes are
+refused until then, so a write staged after the reset cannot be lost or taken as done by the earlier
+write.
 
 Rule slice ports (``pce_slice``)
 --------------------------------

@@ -446,11 +446,11 @@ stands the design is not signed off.
        inputs count from the mean arrival of every register of the flat netlist; every slice port
        budget passes in all eight placements
      - -0.8 ps (``key_dst_addr[0]`` to ``u_key_input.key[54]_reg``) at SS in ``func``
-   * - ``pce_top:electrical``
+   * - ``pce_top:electrical:slew/*``
      - slew on four pins along the spine: three repeaters of the key broadcast and the input of a
        column register
      - 355.2, 336.3, 332.8 and 328.4 ps at SS, against 320 ps
-   * - ``pce_top:ir``
+   * - ``pce_top:ir:drop/VSS``
      - sign-off's solver feeds each slice's current in at one node (a fault of the tool);
        ``make check-ir``, which spreads each slice's current over its pins, reads 0.73% on ``VSS``
      - 2.36% on ``VSS`` at ``u_slice2``, against 1.5%

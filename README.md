@@ -100,27 +100,30 @@ Closed:
 
 Open (each miss is listed in `signoff/pending`):
 - The top's slew on 4 pins along the spine (up to 355.2 ps at SS against 320 ps), repeaters of
-  the key broadcast and a column register: the ECO's first pass routes these nets again beside its
-  new cells, the held route takes M2 for long runs where the spine's upper layers are full of held
-  wires, and the resizer's repair judges slew on its own estimate, not on the extraction, so it
-  leaves them. A repeater rule halfway along each such net, tried by hand on a copy of the seventh
-  top and in make with a third pass on a rebuild (runs/top_eco_9.rst), moved the misses each time
-  (to 470.7 ps on another repeater), took setup down to +0.1 ps and left two shorts, so it is off.
+  the key broadcast and a column register, whose nets the ECO routes again beside its new cells;
+  the held route lays them on long M2 runs under the spine's held upper layers, and the resizer's
+  repair judges slew on its own estimate, not on the extraction. A repeater rule on the
+  extraction's misses moved them to other pins and is off (runs/top_eco_7.rst,
+  runs/top_eco_9.rst). Pending row `pce_top:electrical:slew/*`: sign-off's slew item is one
+  mode at one corner, so the row cannot name the pins, and it takes both modes and every corner.
 - Flat timing (1 item, runs/flat_timing.rst): the top's own hold from `key_dst_addr[0]`, -0.8 ps
   at SS. Flat timing counts the key inputs from the mean clock arrival of every register, the
-  slices' included, while the ECO pads them to 22 ps in the top's own timing. Padded to 30 ps
-  over three passes (runs/top_eco_9.rst), flat timing passed with +42.3 ps on the key port, on a
-  top that missed otherwise; over release 1.0's two passes (top-eco-10, branch eco-pad-30) it
-  passed with +34.5 ps, with slew 1.7 ps over on 2 pins, but left one end-of-line pair on M3 in
-  sign-off's routing group and has had no whole sign-off run, so the Makefile stays at 22 ps.
-- The top's IR drop as sign-off measures it (2.36% on VSS, on every top since the third, and again
-  on release 1.0 with each slice at its own run's 65.11 mW): a fault of the command for hardened
-  blocks, whose solver attaches a slice's whole current at one node (pending row 'tool:'). The
-  project's own check stands in (`make check-ir`, 0.73% at worst) and is no sign-off.
+  slices' included, while the ECO pads them to 22 ps in the top's own timing. Padded to 30 ps,
+  flat timing passes on two trial builds (+42.3 ps and +34.5 ps on the key port), but each fails
+  sign-off's routing group on an end-of-line pair on M3 that the ECO's corner step does not patch
+  (one of them on two shorts as well), and neither has had a whole sign-off run
+  (runs/top_eco_9.rst), so the Makefile stays at 22 ps.
+- The top's IR drop as sign-off measures it (2.36% on VSS, on every top since the third and on
+  release 1.0, with each slice at its own run's 65.11 mW): a fault of the command for hardened
+  blocks, whose solver attaches a slice's whole current at one node (pending row
+  `pce_top:ir:drop/VSS`, 'tool:'; VDD, at 1.49%, is judged). The project's own check stands in
+  (`make check-ir`, 0.73% at worst) and is no sign-off.
 - Release 1.0's run was started as one `make signoff` and then run in its parts, with the top's
   ECO and later stages at a later commit than the stages before (runs/release_1_0.rst).
-  `signoff run --release` was not run on the top; on the slice it passes. doc/integration.rst and doc/plan.rst give the seventh top's
-  figures, which release 1.0 moves by at most a few picoseconds and 0.3 mW.
+  `signoff run --release` was not run on the top; on the slice it passes. The clock, scan, power
+  and IR tables of doc/integration.rst and the figures of doc/plan.rst are the seventh top's,
+  which release 1.0 moves by at most a few picoseconds and 0.3 mW; its open items are release
+  1.0's.
 
 ## Building and testing
 

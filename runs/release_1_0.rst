@@ -116,3 +116,23 @@ with the figures of release 1.0 (runs/signoff.csv unchanged), and the release ru
    SIGNOFF PASS pce_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 in 2,081 s at ``-j 4``, with setup +21.9 ps at SS and hold +0.8 ps at FF.
+
+The slice on a third machine
+----------------------------
+
+On a third machine, with an empty build/, ``make -j2 slice-final synth-top`` rebuilt the slice at
+commit 0366d13 (no file that the slice's stages read has changed since). Its route took 3,858 s
+and its ECO 3,039 s at eight threads, about twice release 1.0's 1,867 s and 1,333 s, so this
+machine runs the flow about half as fast, and the top's route (8,518 s at ten threads on release
+1.0's machine) did not fit the time that was left; the top was not rebuilt.
+
+``signoff run signoff/pce_slice.toml -j 10`` on it ended SIGNOFF PASS (29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults) in 1,743 s. All 20 of the slice's figures in
+runs/signoff.csv agree with the run's report to the csv's six significant figures: setup +21.89 ps
+at SS, hold +0.76 ps at FF, 65.107 mW, 15,658 cells synthesized.
+
+The electrical group, run alone with ``-v`` on the same build, lists its 13 items:
+``slew/MODE/CORNER`` and ``capacitance/MODE/CORNER`` for ``func`` and ``shift`` at SS, TT and FF,
+and ``port_buffers``. The two modes read the same worst slew (``_21094_/B2``, 283.7 ps at SS), so a
+slew miss on a net of the top fails the item of both modes; the top's pending row is keyed
+``pce_top:electrical:slew/*`` for that reason.

@@ -319,3 +319,14 @@ the standard-cell and macro area over the core. The record beside each row gives
      - 1 end-of-line pair (M3, 4 markers)
      - not read
      - top_eco_9.rst
+   * - slice-rebuild-3
+     - 0366d13
+     - slice
+     - empty build/ on a third machine: slice to GDS, whole sign-off SIGNOFF PASS with release 1.0's figures; electrical items listed
+     - +21.9
+     - 0.0
+     - +0.8
+     - 0
+     - 0
+     - not read
+     - release_1_0.rst

@@ -284,3 +284,34 @@ Before, the same check gave 27 of 30 and 19 of 20. The failing run of mutant 5 p
 run of the bench. The slice's mutant check was not run again: it draws its mutants in ``u_slice0``
 only, none of them lies in the write engine or the clock control, and the change adds a check
 without removing one.
+
+Slice mutant 105: a lost reset that only a one-cycle reset shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's whole sign-off run of slice-rebuild-3 (signoff 1.6d, runs/release_1_0.rst) passes its
+mutant check with 30 of 30 caught over all modules (7 others proved equivalent) and 19 of 20 in
+control logic, where the table above, from route-3's run, has 20 of 20. The survivor:
+
+.. code-block:: text
+
+   105,control,survived,,"rtl/pce_trie_level.sv:61: u_destination_trie.g_level[1].u_level.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_source_trie.g_level[2].u_level.read_best_valid"
+
+The check's proof finds the mutant not equivalent (a miter output asserted in frame 94), and every
+bench run passes with it. The runs of the slice between route-3 and this one were not read for
+their mutant counts, so when the draw first took this mutant is not known.
+
+In the check's mutated netlist (``mutants/mutated.v``, bit 105 of ``signoff_select``) the mutant
+turns ``read_best_valid <= rst_n & best_valid_in`` of one trie level into ``read_best_valid <=
+best_valid_in``. The register has two uses: the next stage's flag, ``rst_n & read_best_valid``, and
+the load enable of the next stage's index, which only that flag makes valid and which is loaded
+again at every edge that sets the flag. The register differs from the design only at the first clock
+edge of a reset, and only if a result was valid upstream at that edge; at the next edge of the reset
+the upstream flags, which the same ``rst_n`` clears, are 0, and the register takes 0 as in the
+design. A difference reaches the slice's outputs only if the slice leaves reset at that next edge,
+that is after a reset of one cycle at its ``rst_n`` pin. The top cannot give one: ``rst_n`` must be
+held low for at least 40 ns (interface specification, Resets), the top's two-flop synchronizer
+(``rtl/pce_reset_sync.sv``) passes it to ``core_rst_n`` for at least 39 cycles, and the reset copies
+and the slice's own input register keep that length. So the mutant is not visible at the top's ports
+under the specification, and no bench of the top can catch it without breaking the reset rule. This
+is read from the netlist and the RTL; it was neither proved nor simulated. The bar of 14 of 20 in
+control logic is met.

@@ -73,8 +73,11 @@ Closed:
   gate-level simulation passes on both levels' final netlists, the top's with the second change
   (the pipeline reset's copies) on its fifth route. Coverage
   is 99.6% of lines and branches at the top and 100% in the slice; mutants are caught 28 of 30 (19
-  of 20 in control logic) at the top and 30 of 30 (20 of 20) in the slice. The top's survivors are
-  shown equivalent at the ports or invisible in the check's simulator in runs/rtl_freeze.rst.
+  of 20 in control logic) at the top and 30 of 30 (19 of 20) in the slice's last run
+  (slice-rebuild-3). The top's survivors are shown equivalent at the ports or invisible in the
+  check's simulator, and the slice's survivor, a lost reset of one trie level's flag, is read from
+  the netlist to show only after a one-cycle reset at the slice's pin, which the top never gives
+  (not proved or simulated), in runs/rtl_freeze.rst.
 - The rule slice: SIGNOFF PASS on route-4 (runs/slice_route_4.rst) and on route-5, built from an
   empty build/ (runs/slice_route_5.rst); rebuilt from an empty build/ on a new machine, the same
   figures, and `signoff run --release` ends SIGNOFF PASS (29 passed; runs/release_1_0.rst).

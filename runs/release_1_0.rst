@@ -131,7 +131,17 @@ frozen, antenna, rebuilt, levels, faults) in 1,743 s. All 20 of the slice's figu
 runs/signoff.csv agree with the run's report to the csv's six significant figures: setup +21.89 ps
 at SS, hold +0.76 ps at FF, 65.107 mW, 15,658 cells synthesized.
 
-The electrical group, run alone with ``-v`` on the same build, lists its 13 items:
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 924 s
+   PASS  slack        36 of 36 items passed, 924 s
+   PASS  mutants      2 of 2 items passed, 1731 s
+         note: survivor 105 (control): rtl/pce_trie_level.sv:61: ... read_best_valid
+   figures: ... setup_slack_ns=0.02189 hold_slack_ns=0.000763 ... power_mw=65.107
+   SIGNOFF PASS pce_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The mutant survivor is treated in runs/rtl_freeze.rst. The electrical group, run alone with
+``-v`` on the same build (441 s), lists its 13 items:
 ``slew/MODE/CORNER`` and ``capacitance/MODE/CORNER`` for ``func`` and ``shift`` at SS, TT and FF,
 and ``port_buffers``. The two modes read the same worst slew (``_21094_/B2``, 283.7 ps at SS), so a
 slew miss on a net of the top fails the item of both modes; the top's pending row is keyed

@@ -34,7 +34,7 @@ and IR figure rests on the abstract SRAM views, so they are estimates.
 |---|---|---|---|
 | Throughput | one lookup per cycle | 1.000 lookups per cycle over 20,000 cycles | bench `workload` in release 1.0, 8cd7f6e |
 | Key-to-verdict latency | at most 30 cycles | 29 cycles | bench `workload` in release 1.0, 8cd7f6e |
-| Slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed (whole `signoff run`, signoff 1.6d, 35 minutes); `signoff run --release` SIGNOFF PASS on a rebuild with the same figures | release 1.0 (slice final DEF byte for byte that of route-5, a0c8062); `--release` on top-eco-9, 7401d54 |
+| Slice sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed (whole `signoff run`, signoff 1.6d, 35 minutes); `signoff run --release` SIGNOFF PASS on a rebuild with the same figures; whole run SIGNOFF PASS again on a third machine, all recorded figures equal | release 1.0 (slice final DEF byte for byte that of route-5, a0c8062); `--release` on top-eco-9, 7401d54; slice-rebuild-3, 0366d13 |
 | Setup at SS, 5% OCV, slice | slack >= 0 | +21.9 ps routed, extracted | release 1.0 (slice as route-5, a0c8062) |
 | Hold at SS, TT and FF, slice | slack >= 0 | +0.8 ps at FF, +8.1 ps at TT, +13.4 ps at SS | release 1.0 (slice as route-5, a0c8062) |
 | Clocks, slice | slew at most 60 ps at TT, port skew at most 50 ps | 27.4 ps, 32.9 ps | release 1.0 (slice as route-5, a0c8062) |

@@ -510,11 +510,11 @@ keys sampled at the two edges before it are dropped.
 A table write that is running when the core is reset is cut off. Some of its words may have been
 written and the rest not. The register side then sets ``STATUS.aborted`` and ``STATUS.core reset
 seen`` and ends the write. Every core reset sets ``STATUS.core reset seen`` from the sixth rising
-edge of ``reg_clk`` after ``rst_n`` falls, even with no write running, and writing 1 to it has no
-effect until the register side has seen the core leave reset. ``STATUS.busy`` reads 1 from the fifth
-rising edge of ``reg_clk`` after ``rst_n`` falls until the register side has seen the core leave
-reset, and a start in that time is refused. A start carried out at one of the four edges before is
-acknowledged without ``STATUS.refused``, is not run, and sets ``STATUS.aborted``. A write is never
+edge of ``reg_clk`` after ``rst_n`` falls, even with no write running. From that edge until the
+register side has seen the core leave reset, writing 1 to it has no effect. ``STATUS.busy`` reads 1
+from the fifth rising edge of ``reg_clk`` after ``rst_n`` falls until the register side has seen the
+core leave reset, and a start in that time is refused. A start carried out at one of the four edges
+before may be refused. If it is not, it is not run and sets ``STATUS.aborted``. A write is never
 carried out twice: the core accepts a new start only after it has seen the register side's request
 low. If the reset falls between the end of the write and the moment the register side sees it end,
 ``STATUS.aborted`` may be set although every word was written. The staging registers are not cleared

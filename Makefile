@@ -221,25 +221,30 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/stamps/5_route
 # The top's ECO balances its register groups on the routed wires first (12 ps tolerance) and
 # takes a second pass for what the first leaves, each pass in a session of its own. It routes the
 # changed nets in a session of their own with every other wire held (flow/scripts/eco_route.tcl),
-# and pads the key inputs' hold to 22 ps. Flat timing counts the key inputs from an earlier clock
-# reference and read the seventh top, padded to 16 ps, at -1.5 ps, and release 1.0 at -0.8 ps.
-# A last session patches the line ends that the held route left at corner spacing
-# (flow/scripts/eco_corners.tcl). Repeaters on the extraction's slew misses
-# (ECO_SLEW_REPEATERS=BUFx4_ASAP7_75t_R) with a third pass and a 30 ps padding were tried on the
-# release route and are left off: each pass's reroute beside its new cells made new long M2 runs,
-# and setup fell from +14.7 to +0.1 ps with two shorts left (runs/top_eco_9.rst).
-TOP_ECO = ECO_PASSES=2 ECO_ROUTER=held ECO_INPUT_HOLD="key_* 22" CROSSINGS=$(SCRIPTS)/crossings.tcl \
+# and pads the key inputs' hold to 30 ps: flat timing counts the key inputs from an earlier clock
+# reference and read release 1.0, padded to 22 ps, at -0.8 ps, and top-eco-10, padded to 30 ps,
+# at +34.5 ps (runs/top_eco_9.rst). Four sessions then route the nets of the held route's
+# line-end markers again and patch the line ends that it left at corner spacing
+# (flow/scripts/eco_corners.tcl), and a last one gives the drivers of the extraction's last slew
+# misses their LVT twins with every wire kept (flow/scripts/eco_slew.tcl). Repeaters on the
+# extraction's slew misses (ECO_SLEW_REPEATERS=BUFx4_ASAP7_75t_R) with a third pass were tried on
+# the release route and are left off: each pass's reroute beside its new cells made new long M2
+# runs, and setup fell from +14.7 to +0.1 ps with two shorts left (runs/top_eco_9.rst).
+TOP_ECO = ECO_PASSES=2 ECO_ROUTER=held ECO_INPUT_HOLD="key_* 30" CROSSINGS=$(SCRIPTS)/crossings.tcl \
 	CLOCK_BALANCE=12
 $(TOP_DIR)/stamps/5_3_eco: $(TOP_DIR)/5_2_route.odb $(TOP_SDC) $(SETUP) $(ECO_SCRIPTS) \
 		$(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/crossings.tcl $(SCRIPTS)/clock_balance.tcl \
-		$(SCRIPTS)/eco_corners.tcl FORCE
+		$(SCRIPTS)/eco_slew.tcl $(SCRIPTS)/eco_corners.tcl FORCE
 	$(call stamp,$(TOP_SETTINGS) $(TOP_ECO))
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/stamps/5_3_eco
 	$(call openroad_stage,$(TOP_DIR),5_3_eco_1,$(SCRIPTS)/eco.tcl,$(TOP_SETTINGS) $(TOP_ECO) ECO_PASS=1)
 	$(call openroad_stage,$(TOP_DIR),5_3_eco_2,$(SCRIPTS)/eco.tcl,$(TOP_SETTINGS) $(TOP_ECO) ECO_PASS=2)
-	$(call openroad_stage,$(TOP_DIR),5_3_eco_corners_1,$(SCRIPTS)/eco_corners.tcl,$(TOP_SETTINGS) ECO_CORNER_ROUND=1)
+	$(call openroad_stage,$(TOP_DIR),5_3_eco_corners_1,$(SCRIPTS)/eco_corners.tcl,$(TOP_SETTINGS) ECO_CORNER_ROUND=1 \
+		CROSSINGS=$(SCRIPTS)/crossings.tcl)
 	$(call openroad_stage,$(TOP_DIR),5_3_eco_corners_2,$(SCRIPTS)/eco_corners.tcl,$(TOP_SETTINGS) ECO_CORNER_ROUND=2)
 	$(call openroad_stage,$(TOP_DIR),5_3_eco_corners_3,$(SCRIPTS)/eco_corners.tcl,$(TOP_SETTINGS) ECO_CORNER_ROUND=3)
+	$(call openroad_stage,$(TOP_DIR),5_3_eco_corners_4,$(SCRIPTS)/eco_corners.tcl,$(TOP_SETTINGS) ECO_CORNER_ROUND=4)
+	$(call openroad_stage,$(TOP_DIR),5_3_eco_slew,$(SCRIPTS)/eco_slew.tcl,$(TOP_SETTINGS))
 
 TOP_FINAL = $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef
 $(TOP_DIR)/stamps/6_final: $(TOP_DIR)/5_3_eco.odb $(TOP_SDC) $(SETUP) $(SCRIPTS)/final.tcl FORCE

@@ -7,6 +7,13 @@
 # own checker finds them on the routed database, and each pair gets a patch that carries one of the
 # two line ends on along its track until the two overlap by 4 nm. The corner pair then becomes two
 # parallel edges at the track spacing, which the rules allow.
+#
+# The same blindness leaves end-of-line pairs: a held line end whose keep-out a new wire enters
+# (top-eco-9 and top-eco-10 left one such pair on M3, _01913_ and _01918_, four sign-off markers).
+# A patch cannot clear those, so round 1 routes the nets of every marker that is not a corner pair
+# again, together, with every other wire held (flow/scripts/eco_route.tcl); each of two such nets
+# then sees the other's line ends. That route leaves corner pairs of its own (six on a trial on the
+# slice, below), so the patches come after it, in rounds 2 and 3, and round 4 checks what is left.
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
 source $::env(FLOW_DIR)/scripts/wire_steps.tcl
@@ -244,17 +251,83 @@ proc patch_round {markers side} {
   return $patches
 }
 
+# The regular signal nets of the markers that are not corner pairs
+proc marker_signal_nets {markers} {
+  set nets {}
+  foreach marker $markers {
+    lassign $marker type names
+    if {$type eq "Corner Spacing"} {
+      continue
+    }
+    foreach name $names {
+      set net [marker_net $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"
+          && [$net getWire] ne "NULL" && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Route of the given nets in a session of their own, every other wire held
+# The session reads this database's DEF, routes the nets without a wire, and gives their wires
+# back as text. A failed session or a net left without a wire stops the stage; the router's own
+# markers are left to round 4's check.
+proc route_again {nets} {
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set def $::env(LEVEL_DIR)/5_3_eco_corners.def
+  set routes $::env(LEVEL_DIR)/5_3_eco_corners_routes.txt
+  write_def $def
+  file delete $routes
+  set log $::env(LEVEL_DIR)/logs/5_3_eco_corners_route.log
+  if {[catch {exec env ECO_DEF=$def ECO_ROUTES=$routes ECO_REPORT=$::report \
+      openroad -no_init -exit $::env(FLOW_DIR)/scripts/eco_route.tcl > $log 2>@1} message]} {
+    error "eco corners: route session failed, see $log"
+  }
+  set stream [open $routes]
+  gets $stream line
+  if {![regexp {^# markers (\d+)$} $line -> count]} {
+    error "eco corners: $routes has no marker count"
+  }
+  puts "eco corners: the route session left $count router markers"
+  while {[gets $stream line] >= 0} {
+    lassign $line name steps
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco corners: routed net $name is not in the database"
+    }
+    set_wire_steps $net $steps
+  }
+  close $stream
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      error "eco corners: [$net getName] came back without a wire"
+    }
+  }
+  file delete $def $routes
+}
+
 # One round a session
-# The router's checker keeps the design it read at its first call, so a check after the patches
-# needs a session of its own. ECO_CORNER_ROUND 1 and 2 check the whole level and patch what they
-# find, the first carrying the first net of each marker on and the second the other net; round 3
-# only checks.
+# The router's checker keeps the design it read at its first call, so a check after a change needs
+# a session of its own. Each round checks the whole level. Round 1 routes the nets of the markers
+# that are not corner pairs again; rounds 2 and 3 patch the corner pairs they find, the first
+# carrying the first net of each marker on and the second the other net; round 4 only checks.
 set round $::env(ECO_CORNER_ROUND)
 set markers [check round_$round [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
 set summary [open $report.rpt [expr {$round == 1 ? "w" : "a"}]]
 puts $summary "round $round check: [llength $markers] markers"
-if {$round < 3} {
-  set patches [patch_round $markers $round]
+set nets {}
+if {$round == 1} {
+  set nets [marker_signal_nets $markers]
+  puts $summary "round $round: [llength $nets] nets routed again"
+  foreach net $nets {
+    puts $summary "  [$net getName]"
+  }
+} elseif {$round < 4} {
+  set patches [patch_round $markers [expr {$round - 1}]]
   puts $summary "round $round: [llength $patches] patches"
   foreach patch $patches {
     lassign $patch name layer_name rect
@@ -264,9 +337,12 @@ if {$round < 3} {
 close $summary
 puts "eco corners: round $round, [llength $markers] markers"
 
-if {$round < 3} {
+if {$round < 4} {
   $grid resetGrid
   $grid addGridPatternX {*}$pattern_x
   $grid addGridPatternY {*}$pattern_y
+  if {[llength $nets] > 0} {
+    route_again $nets
+  }
   write_db $::env(LEVEL_DIR)/5_3_eco.odb
 }

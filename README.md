@@ -59,7 +59,7 @@ The top's figures come from release 1.0's whole `signoff run signoff/pce_top.tom
 The runs are recorded in
 [runs/](runs/runs.rst): the slice's routes in runs/slice_route_2.rst, runs/slice_route_4.rst and
 runs/slice_route_5.rst, the top's in runs/top_route_1.rst to runs/top_route_7.rst,
-runs/top_eco_7.rst, runs/top_route_8.rst, runs/top_eco_8.rst and runs/top_trial_3.rst, release 1.0 in runs/release_1_0.rst; flat timing in runs/flat_timing.rst and power in runs/power.rst.
+runs/top_eco_7.rst, runs/top_route_8.rst, runs/top_eco_8.rst and runs/top_trial_3.rst, release 1.0 in runs/release_1_0.rst, the ECO trials after it in runs/top_eco_9.rst and runs/top_eco_11.rst; flat timing in runs/flat_timing.rst and power in runs/power.rst.
 
 ## What is closed and what is open
 
@@ -107,15 +107,21 @@ Open (each miss is listed in `signoff/pending`):
   the held route lays them on long M2 runs under the spine's held upper layers, and the resizer's
   repair judges slew on its own estimate, not on the extraction. A repeater rule on the
   extraction's misses moved them to other pins and is off (runs/top_eco_7.rst,
-  runs/top_eco_9.rst). Pending row `pce_top:electrical:slew/*`: sign-off's slew item is one
+  runs/top_eco_9.rst). The ECO's last session now gives the drivers of the extraction's last
+  misses their LVT twins with every wire kept (`flow/scripts/eco_slew.tcl`, runs/top_eco_11.rst);
+  it has run only on a trial on the slice's routed database, not yet on a top. Pending row `pce_top:electrical:slew/*`: sign-off's slew item is one
   mode at one corner, so the row cannot name the pins, and it takes both modes and every corner.
 - Flat timing (1 item, runs/flat_timing.rst): the top's own hold from `key_dst_addr[0]`, -0.8 ps
   at SS. Flat timing counts the key inputs from the mean clock arrival of every register, the
-  slices' included, while the ECO pads them to 22 ps in the top's own timing. Padded to 30 ps,
-  flat timing passes on two trial builds (+42.3 ps and +34.5 ps on the key port), but each fails
-  sign-off's routing group on an end-of-line pair on M3 that the ECO's corner step does not patch
-  (one of them on two shorts as well), and neither has had a whole sign-off run
-  (runs/top_eco_9.rst), so the Makefile stays at 22 ps.
+  slices' included, while release 1.0's ECO padded them to 22 ps in the top's own timing. Padded
+  to 30 ps, flat timing passes on two trial builds (+42.3 ps and +34.5 ps on the key port), but
+  each fails sign-off's routing group on an end-of-line pair on M3 that the ECO's corner step did
+  not patch (one of them on two shorts as well), and neither has had a whole sign-off run
+  (runs/top_eco_9.rst). The Makefile now pads to 30 ps, and the ECO's corner step first routes the
+  nets of such line-end markers again, together, with every other wire held (runs/top_eco_11.rst:
+  on a trial on the slice's routed database it cleared the markers it was given). No top has been
+  built with these steps yet: the first such build was in its route when this was written, so
+  every top figure above is still release 1.0's, built at 22 ps.
 - The top's IR drop as sign-off measures it (2.36% on VSS, on every top since the third and on
   release 1.0, with each slice at its own run's 65.11 mW): a fault of the command for hardened
   blocks, whose solver attaches a slice's whole current at one node (pending row

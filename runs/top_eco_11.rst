@@ -51,11 +51,14 @@ therefore times the design again in full after each swap and each undo.
 The top
 -------
 
-A top with these steps has not been built yet. On this machine, which runs the flow at about half
-the speed of release 1.0's (runs/release_1_0.rst, section "The slice on a third machine"), the
-top's route at ten threads (``make top-route``, on the clock tree built from slice-rebuild-3's
-build) had run 4 hours 10 minutes when this record was written and was in the detailed router's
-third iteration (``2nd optimization iteration``, 817 markers at 40%); release 1.0's route took
-8,518 s in all. The ECO, the final stage and sign-off follow on that route. Until they have run,
-the top's figures in the README stay release 1.0's, built with 22 ps padding and without the two
-steps.
+A top with these steps has not been finished yet. On this machine, which runs the flow at about
+half the speed of release 1.0's (runs/release_1_0.rst, section "The slice on a third machine"),
+the top's route at ten threads (``make top-route``, on the clock tree built from
+slice-rebuild-3's build) took 18,302 s against release 1.0's 8,518 s and ended with 3 router
+markers. ``make top-eco`` started on it: its first extraction reads what top-eco-9's did (setup
++12.5 ps, hold -12.7 ps at FF on 61 endpoints, two slew or capacitance misses), and its first
+pass put 133 key input hold buffers on 75 endpoints and 212 cells in all and cleared 1,592 nets
+for the held route, as top-eco-9's first pass did, so the route came out as before. The held
+route of that pass was running when this record was written; the rest of the ECO, the final
+stage and sign-off follow. Until they have run, the top's figures in the README stay release
+1.0's, built with 22 ps padding and without the two steps.

@@ -120,8 +120,8 @@ Open (each miss is listed in `signoff/pending`):
   (runs/top_eco_9.rst). The Makefile now pads to 30 ps, and the ECO's corner step first routes the
   nets of such line-end markers again, together, with every other wire held (runs/top_eco_11.rst:
   on a trial on the slice's routed database it cleared the markers it was given). No top has been
-  built with these steps yet: the first such build was in its route when this was written, so
-  every top figure above is still release 1.0's, built at 22 ps.
+  built with these steps yet: the first such build had routed (as before) and was in its ECO
+  when this was written, so every top figure above is still release 1.0's, built at 22 ps.
 - The top's IR drop as sign-off measures it (2.36% on VSS, on every top since the third and on
   release 1.0, with each slice at its own run's 65.11 mW): a fault of the command for hardened
   blocks, whose solver attaches a slice's whole current at one node (pending row

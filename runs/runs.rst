@@ -330,3 +330,14 @@ the standard-cell and macro area over the core. The record beside each row gives
      - 0
      - not read
      - release_1_0.rst
+   * - top-eco-11
+     - 6d4293d
+     - top
+     - slice-rebuild-3's build: top route as release 1.0 (18,302 s here), ECO at 30 ps key padding with line-end reroute and LVT swaps; no final stage or sign-off
+     - +14.8
+     - 0.0
+     - +4.2
+     - 0
+     - 1 end-of-line pair (M3, 4 markers) and 5 single-net markers (M5), router's checker
+     - not read
+     - top_eco_11.rst

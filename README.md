@@ -102,26 +102,29 @@ Closed:
   (runs/own_checks.rst).
 
 Open (each miss is listed in `signoff/pending`):
-- The top's slew on 4 pins along the spine (up to 355.2 ps at SS against 320 ps), repeaters of
-  the key broadcast and a column register, whose nets the ECO routes again beside its new cells;
-  the held route lays them on long M2 runs under the spine's held upper layers, and the resizer's
-  repair judges slew on its own estimate, not on the extraction. A repeater rule on the
-  extraction's misses moved them to other pins and is off (runs/top_eco_7.rst,
-  runs/top_eco_9.rst). The ECO's last session now gives the drivers of the extraction's last
-  misses their LVT twins with every wire kept (`flow/scripts/eco_slew.tcl`, runs/top_eco_11.rst);
-  it has run only on a trial on the slice's routed database, not yet on a top. Pending row `pce_top:electrical:slew/*`: sign-off's slew item is one
-  mode at one corner, so the row cannot name the pins, and it takes both modes and every corner.
-- Flat timing (1 item, runs/flat_timing.rst): the top's own hold from `key_dst_addr[0]`, -0.8 ps
-  at SS. Flat timing counts the key inputs from the mean clock arrival of every register, the
-  slices' included, while release 1.0's ECO padded them to 22 ps in the top's own timing. Padded
-  to 30 ps, flat timing passes on two trial builds (+42.3 ps and +34.5 ps on the key port), but
-  each fails sign-off's routing group on an end-of-line pair on M3 that the ECO's corner step did
-  not patch (one of them on two shorts as well), and neither has had a whole sign-off run
+- The top's slew on 4 pins along the spine (up to 355.2 ps at SS against 320 ps), repeaters of the
+  key broadcast and a column register, whose nets the ECO routes again beside its new cells; the
+  held route lays them on long M2 runs under the spine's held upper layers, and the resizer's repair
+  judges slew on its own estimate, not on the extraction. A repeater rule on the extraction's misses
+  moved them to other pins and is off (runs/top_eco_7.rst, runs/top_eco_9.rst). The ECO's last
+  session now gives the drivers of the extraction's last misses their LVT twins with every wire kept
+  (`flow/scripts/eco_slew.tcl`, runs/top_eco_11.rst): on top-eco-11's ECO it brought `wire9256/A` to
+  316.9 ps and left `wire9808/A` at 320.04 ps, 0.04 ps over; that build has had no sign-off run.
+  Pending row `pce_top:electrical:slew/*`: sign-off's slew item is one mode at one corner, so the
+  row cannot name the pins, and it takes both modes and every corner.
+- Flat timing (1 item, runs/flat_timing.rst): the top's own hold from `key_dst_addr[0]`, -0.8 ps at
+  SS. Flat timing counts the key inputs from the mean clock arrival of every register, the slices'
+  included, while release 1.0's ECO padded them to 22 ps in the top's own timing. Padded to 30 ps,
+  flat timing passes on two trial builds (+42.3 ps and +34.5 ps on the key port), but each fails
+  sign-off's routing group on an end-of-line pair on M3 that the ECO's corner step did not patch
+  (one of them on two shorts as well), and neither has had a whole sign-off run
   (runs/top_eco_9.rst). The Makefile now pads to 30 ps, and the ECO's corner step first routes the
-  nets of such line-end markers again, together, with every other wire held (runs/top_eco_11.rst:
-  on a trial on the slice's routed database it cleared the markers it was given). No top has been
-  built with these steps yet: the first such build had routed (as before) and was in its ECO
-  when this was written, so every top figure above is still release 1.0's, built at 22 ps.
+  nets of line-end markers again, together, with every other wire held. On top-eco-11
+  (runs/top_eco_11.rst) that did not clear the pair: it is made by one of the corner patches after
+  that route, which carries `_01918_`'s line end into `_01913_`'s end-of-line area, so the patch
+  rule is what still needs changing. top-eco-11 went through its ECO only (setup +14.8 ps, hold +4.2
+  ps on the ECO's own extraction), with no final stage, sign-off or flat timing, so every top figure
+  above is still release 1.0's, built at 22 ps.
 - The top's IR drop as sign-off measures it (2.36% on VSS, on every top since the third and on
   release 1.0, with each slice at its own run's 65.11 mW): a fault of the command for hardened
   blocks, whose solver attaches a slice's whole current at one node (pending row

@@ -224,7 +224,8 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/stamps/5_route
 # and pads the key inputs' hold to 30 ps: flat timing counts the key inputs from an earlier clock
 # reference and read release 1.0, padded to 22 ps, at -0.8 ps, and top-eco-10, padded to 30 ps,
 # at +34.5 ps (runs/top_eco_9.rst). Four sessions then route the nets of the held route's
-# line-end markers again and patch the line ends that it left at corner spacing
+# line-end markers again and patch the line ends that it left at corner spacing, carrying a
+# pair's other line end where the first patch enters a third net's end-of-line area
 # (flow/scripts/eco_corners.tcl), and a last one gives the drivers of the extraction's last slew
 # misses their LVT twins with every wire kept (flow/scripts/eco_slew.tcl). Repeaters on the
 # extraction's slew misses (ECO_SLEW_REPEATERS=BUFx4_ASAP7_75t_R) with a third pass were tried on

@@ -2,18 +2,22 @@
 #
 # The held route (flow/scripts/eco_route.tcl) reads every kept wire as a fixed shape, and the router
 # checks corner spacing only from the corners of the net it routes. A kept line end that lies
-# diagonal to a new one, under 20 nm away on the next track, therefore goes unseen: the seventh
-# top's ECO left 152 such pairs on M2 and M3 for sign-off's M2.S.6 and M3.S.6. Here the router's
-# own checker finds them on the routed database, and each pair gets a patch that carries one of the
-# two line ends on along its track until the two overlap by 4 nm. The corner pair then becomes two
-# parallel edges at the track spacing, which the rules allow.
+# diagonal to a new one, under 20 nm away on the next track, therefore goes unseen (sign-off's
+# M2.S.6 and M3.S.6). Here the router's own checker finds such pairs on the routed database, and
+# each pair gets a patch that carries one of the two line ends on along its track until the two
+# overlap by 4 nm. The corner pair then becomes two parallel edges at the track spacing, which the
+# rules allow.
 #
-# The same blindness leaves end-of-line pairs: a held line end whose keep-out a new wire enters
-# (top-eco-9 and top-eco-10 left one such pair on M3, _01913_ and _01918_, four sign-off markers).
-# A patch cannot clear those, so round 1 routes the nets of every marker that is not a corner pair
-# again, together, with every other wire held (flow/scripts/eco_route.tcl); each of two such nets
-# then sees the other's line ends. That route leaves corner pairs of its own (six on a trial on the
-# slice, below), so the patches come after it, in rounds 2 and 3, and round 4 checks what is left.
+# A carried line end can come within a third net's end-of-line spacing or keep-out (on M3, 31 nm
+# end to end). The checker sees that only in the next session, so round 3 takes back each patch of
+# round 2 that a marker other than a corner pair names and touches, and carries the pair's other
+# line end in its place.
+#
+# The same blindness leaves end-of-line pairs of the route itself: a held line end whose keep-out a
+# new wire enters. A patch cannot clear those, so round 1 routes the nets of every marker that is
+# not a corner pair again, together, with every other wire held (flow/scripts/eco_route.tcl); each
+# of two such nets then sees the other's line ends. That route can leave corner pairs of its own,
+# so the patches come after it, in rounds 2 and 3, and round 4 checks what is left.
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
 source $::env(FLOW_DIR)/scripts/wire_steps.tcl
@@ -238,17 +242,62 @@ proc patch_round {markers side} {
     if {$side == 1} {
       set net [lindex $nets 0]
       set patch [extension $r $s $axis $overlap]
+      set other [list [[lindex $nets 1] getName] [extension $s $r $axis $overlap]]
     } else {
       set net [lindex $nets 1]
       set patch [extension $s $r $axis $overlap]
+      set other [list [[lindex $nets 0] getName] [extension $r $s $axis $overlap]]
     }
-    if {[list [$net getName] $layer_name $patch] in $patches} {
+    if {[lsearch -exact -index 0 $patches [list [$net getName] $layer_name $patch]] >= 0} {
       continue
     }
     add_patch $net $layer_name $patch
-    lappend patches [list [$net getName] $layer_name $patch]
+    lappend patches [list [list [$net getName] $layer_name $patch] $other]
   }
   return $patches
+}
+
+# Take a patch back: the path, point and rectangle that add_patch appended
+proc remove_patch {net layer_name rect} {
+  lassign $rect a b c d
+  set x [expr {($a + $c) / 2}]
+  set y [expr {($b + $d) / 2}]
+  set offsets [list [expr {$a - $x}] [expr {$b - $y}] [expr {$c - $x}] [expr {$d - $y}]]
+  set steps [wire_steps [$net getWire]]
+  for {set i 0} {$i + 2 < [llength $steps]} {incr i} {
+    lassign [lrange $steps $i [expr {$i + 2}]] path point patch
+    if {[lindex $path 0] eq "path" && [lindex $path 1] eq $layer_name
+        && [lindex $point 0] eq "point" && [lrange $point 2 3] eq [list $x $y]
+        && [lindex $patch 0] eq "rect" && [lrange $patch 1 4] eq $offsets} {
+      set_wire_steps $net [lreplace $steps $i [expr {$i + 2}]]
+      return
+    }
+  }
+  error "eco corners: no patch of [$net getName] on $layer_name at $rect to take back"
+}
+
+# Round 2's patches that a marker other than a corner pair names and touches
+# The marker's box may lie up to the end-to-end spacing beyond the carried line end.
+proc patches_in_markers {patches markers} {
+  set reach [expr {round(0.031 * [$::block getDbUnitsPerMicron])}]
+  set found {}
+  foreach record $patches {
+    lassign [lindex $record 0] name layer_name rect
+    lassign $rect a b c d
+    foreach marker $markers {
+      lassign $marker type names box marker_layer
+      if {$type eq "Corner Spacing" || $marker_layer ne $layer_name
+          || [lsearch -exact [lmap n $names {string map {\\ ""} $n}] [string map {\\ ""} $name]] < 0} {
+        continue
+      }
+      lassign $box e f g h
+      if {$g >= $a - $reach && $e <= $c + $reach && $h >= $b - $reach && $f <= $d + $reach} {
+        lappend found $record
+        break
+      }
+    }
+  }
+  return $found
 }
 
 # The regular signal nets of the markers that are not corner pairs
@@ -310,11 +359,31 @@ proc route_again {nets} {
   file delete $def $routes
 }
 
+proc write_patches {patches} {
+  set stream [open $::env(LEVEL_DIR)/5_3_eco_corners_patches.txt w]
+  foreach record $patches {
+    puts $stream [list $record]
+  }
+  close $stream
+}
+
+proc read_patches {} {
+  set stream [open $::env(LEVEL_DIR)/5_3_eco_corners_patches.txt]
+  set patches {}
+  while {[gets $stream line] >= 0} {
+    lappend patches [lindex $line 0]
+  }
+  close $stream
+  return $patches
+}
+
 # One round a session
 # The router's checker keeps the design it read at its first call, so a check after a change needs
 # a session of its own. Each round checks the whole level. Round 1 routes the nets of the markers
 # that are not corner pairs again; rounds 2 and 3 patch the corner pairs they find, the first
-# carrying the first net of each marker on and the second the other net; round 4 only checks.
+# carrying the first net of each marker on and the second the other net. Round 3 first takes back
+# round 2's patches that made a marker other than a corner pair (a line end carried into a third
+# net's end-of-line area, say) and carries the pair's other line end instead. Round 4 only checks.
 set round $::env(ECO_CORNER_ROUND)
 set markers [check round_$round [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
 set summary [open $report.rpt [expr {$round == 1 ? "w" : "a"}]]
@@ -327,10 +396,26 @@ if {$round == 1} {
     puts $summary "  [$net getName]"
   }
 } elseif {$round < 4} {
+  if {$round == 3} {
+    set taken [patches_in_markers [read_patches] $markers]
+    puts $summary "round $round: [llength $taken] patches of round 2 taken back, the other net's line end carried"
+    foreach record $taken {
+      lassign $record patch other
+      lassign $patch name layer_name rect
+      remove_patch [marker_net $name] $layer_name $rect
+      lassign $other other_name other_rect
+      add_patch [marker_net $other_name] $layer_name $other_rect
+      puts $summary "  $name $layer_name [lmap value $rect {expr {$value / double($dbu)}}] ->\
+        $other_name [lmap value $other_rect {expr {$value / double($dbu)}}]"
+    }
+  }
   set patches [patch_round $markers [expr {$round - 1}]]
+  if {$round == 2} {
+    write_patches $patches
+  }
   puts $summary "round $round: [llength $patches] patches"
-  foreach patch $patches {
-    lassign $patch name layer_name rect
+  foreach record $patches {
+    lassign [lindex $record 0] name layer_name rect
     puts $summary "  $name $layer_name [lmap value $rect {expr {$value / double($dbu)}}]"
   }
 }

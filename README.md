@@ -59,7 +59,7 @@ The top's figures come from release 1.0's whole `signoff run signoff/pce_top.tom
 The runs are recorded in
 [runs/](runs/runs.rst): the slice's routes in runs/slice_route_2.rst, runs/slice_route_4.rst and
 runs/slice_route_5.rst, the top's in runs/top_route_1.rst to runs/top_route_7.rst,
-runs/top_eco_7.rst, runs/top_route_8.rst, runs/top_eco_8.rst and runs/top_trial_3.rst, release 1.0 in runs/release_1_0.rst, the ECO trials after it in runs/top_eco_9.rst and runs/top_eco_11.rst; flat timing in runs/flat_timing.rst and power in runs/power.rst.
+runs/top_eco_7.rst, runs/top_route_8.rst, runs/top_eco_8.rst and runs/top_trial_3.rst, release 1.0 in runs/release_1_0.rst, the ECO trials after it in runs/top_eco_9.rst, runs/top_eco_11.rst and runs/top_eco_12.rst; flat timing in runs/flat_timing.rst and power in runs/power.rst.
 
 ## What is closed and what is open
 
@@ -116,15 +116,13 @@ Open (each miss is listed in `signoff/pending`):
   SS. Flat timing counts the key inputs from the mean clock arrival of every register, the slices'
   included, while release 1.0's ECO padded them to 22 ps in the top's own timing. Padded to 30 ps,
   flat timing passes on two trial builds (+42.3 ps and +34.5 ps on the key port), but each fails
-  sign-off's routing group on an end-of-line pair on M3 that the ECO's corner step did not patch
-  (one of them on two shorts as well), and neither has had a whole sign-off run
-  (runs/top_eco_9.rst). The Makefile now pads to 30 ps, and the ECO's corner step first routes the
-  nets of line-end markers again, together, with every other wire held. On top-eco-11
-  (runs/top_eco_11.rst) that did not clear the pair: it is made by one of the corner patches after
-  that route, which carries `_01918_`'s line end into `_01913_`'s end-of-line area, so the patch
-  rule is what still needs changing. top-eco-11 went through its ECO only (setup +14.8 ps, hold +4.2
-  ps on the ECO's own extraction), with no final stage, sign-off or flat timing, so every top figure
-  above is still release 1.0's, built at 22 ps.
+  sign-off's routing group on an end-of-line pair on M3 (one of them on two shorts as well), and
+  neither has had a whole sign-off run (runs/top_eco_9.rst). The Makefile now pads to 30 ps. The
+  pair is made by one of the ECO's corner patches, which carries a line end to 25 nm of a third
+  net's; the corner step now takes such a patch back and carries the pair's other line end
+  instead. top-eco-12 (runs/top_eco_12.rst), built so from an empty build/, passes sign-off's
+  routing group (setup +14.8 ps, hold +4.2 ps on the ECO's own extraction); only that group has
+  been judged on it, so every top figure above is still release 1.0's, built at 22 ps.
 - The top's IR drop as sign-off measures it (2.36% on VSS, on every top since the third and on
   release 1.0, with each slice at its own run's 65.11 mW): a fault of the command for hardened
   blocks, whose solver attaches a slice's whole current at one node (pending row

@@ -125,5 +125,15 @@ this build's final database (857 s):
 
 The two items of ab30d22's run, rules/Lef58EolKeepOut/M3 and rules/Lef58SpacingEndOfLine/M3,
 pass, and sign-off reports nothing for ``net10789``'s five checker markers, as on release 1.0.
-Only the routing group was judged here; the whole sign-off of this build and flat timing are
-recorded below where they ended.
+Only the routing group was judged in this run; the whole sign-off of this build is recorded
+below where it ended.
+
+Flat timing
+-----------
+
+``make flat-timing THREADS=4`` on this build (593 s, beside the whole sign-off) ends
+``flat_timing PASS``: the key port's worst hold at SS in func is +34.1 ps (release 1.0, padded to
+22 ps: -0.8 ps; top-eco-10: +34.5 ps), +21.6 ps at FF and +27.6 ps at TT; every slice port budget
+is met in all eight placements and both modes, and the worst flat setup is +14.8 ps at SS
+(``u_reducer.column_q[19]_reg`` to ``u_reducer.pair_q[15]_reg``). Its table is
+build/flat_timing/flat_timing.rst of this build; runs/flat_timing.rst stays release 1.0's.

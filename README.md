@@ -121,8 +121,9 @@ Open (each miss is listed in `signoff/pending`):
   pair is made by one of the ECO's corner patches, which carries a line end to 25 nm of a third
   net's; the corner step now takes such a patch back and carries the pair's other line end
   instead. top-eco-12 (runs/top_eco_12.rst), built so from an empty build/, passes sign-off's
-  routing group (setup +14.8 ps, hold +4.2 ps on the ECO's own extraction); only that group has
-  been judged on it, so every top figure above is still release 1.0's, built at 22 ps.
+  routing group (setup +14.8 ps, hold +4.2 ps on the ECO's own extraction) and flat timing (+34.1
+  ps on the key port at SS); of sign-off, only the routing group has been judged on it, so every
+  top figure above is still release 1.0's, built at 22 ps.
 - The top's IR drop as sign-off measures it (2.36% on VSS, on every top since the third and on
   release 1.0, with each slice at its own run's 65.11 mW): a fault of the command for hardened
   blocks, whose solver attaches a slice's whole current at one node (pending row

@@ -344,11 +344,11 @@ the standard-cell and macro area over the core. The record beside each row gives
    * - top-eco-12
      - dc22f07
      - both
-     - empty build/ on a new machine: slice to GDS with whole sign-off (SIGNOFF PASS, release 1.0's figures); top route as before (11,378 s), ECO whose corner step takes back the patch that made the M3 end-of-line pair, final stage; sign-off's routing group
+     - empty build/ on a new machine: slice to GDS with whole sign-off (SIGNOFF PASS, release 1.0's figures); top route as before (11,378 s), ECO whose corner step takes back the patch that made the M3 end-of-line pair, final stage; whole sign-off SIGNOFF OPEN (28 passed; open: ir, electrical), flat timing
      - +14.8
      - 0.0
      - +4.2
      - 0
-     - routing group passes (router's checker: 5 single-net markers on M5, not reported by sign-off)
+     - routing and drc pass (router's checker: 5 single-net markers on M5, not reported by sign-off)
      - not read
      - top_eco_12.rst

@@ -125,8 +125,27 @@ this build's final database (857 s):
 
 The two items of ab30d22's run, rules/Lef58EolKeepOut/M3 and rules/Lef58SpacingEndOfLine/M3,
 pass, and sign-off reports nothing for ``net10789``'s five checker markers, as on release 1.0.
-Only the routing group was judged in this run; the whole sign-off of this build is recorded
-below where it ended.
+The whole ``signoff run signoff/pce_top.toml -j 10 --out build/signoff/pce_top`` on the same
+database, after the slice's whole run above (5,498 s), ends SIGNOFF OPEN:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed
+         fail slew/func/FF: 1 pins over; worst wire9808/A 0.32 ns (at most 0.32)
+         fail slew/shift/FF: 1 pins over; worst wire9808/A 0.32 ns (at most 0.32)
+   OPEN  ir           1 of 2 items passed
+         fail drop/VSS: 2.3603 % (at most 1.5), 16.5 mV at u_slice2 (619.328, 323.438)
+   PASS  routing      6 of 6 items passed, 2425 s
+   PASS  drc          3 of 3 items passed, 5488 s
+   PASS  record       22 of 22 items passed
+   figures: ... setup_slack_ns=0.014802 hold_slack_ns=0.004233 ... power_mw=535.75 ...
+   SIGNOFF OPEN pce_top (not signed off): 28 passed; open: ir, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Both open items are under their pending rows: ``wire9808/A``'s slew, 0.04 ps over on the ECO's
+extraction, now misses at FF in both modes only (release 1.0: 4 pins up to 355.2 ps at SS), and
+the IR 'tool:' row, tried again, reads release 1.0's 2.36% on VSS at the same node. Setup is
++14.8 ps and hold +4.2 ps. This run was not recorded (no ``--record``): runs/signoff.csv stays
+release 1.0's, within whose 2% the record check finds this run.
 
 Flat timing
 -----------

@@ -109,7 +109,8 @@ Open (each miss is listed in `signoff/pending`):
   moved them to other pins and is off (runs/top_eco_7.rst, runs/top_eco_9.rst). The ECO's last
   session now gives the drivers of the extraction's last misses their LVT twins with every wire kept
   (`flow/scripts/eco_slew.tcl`, runs/top_eco_11.rst): on top-eco-11's ECO it brought `wire9256/A` to
-  316.9 ps and left `wire9808/A` at 320.04 ps, 0.04 ps over; that build has had no sign-off run.
+  316.9 ps and left `wire9808/A` at 320.04 ps, 0.04 ps over; on top-eco-12, whose ECO repeats that step,
+  sign-off finds `wire9808/A` alone over the limit, at FF in both modes (runs/top_eco_12.rst).
   Pending row `pce_top:electrical:slew/*`: sign-off's slew item is one mode at one corner, so the
   row cannot name the pins, and it takes both modes and every corner.
 - Flat timing (1 item, runs/flat_timing.rst): the top's own hold from `key_dst_addr[0]`, -0.8 ps at
@@ -122,8 +123,9 @@ Open (each miss is listed in `signoff/pending`):
   net's; the corner step now takes such a patch back and carries the pair's other line end
   instead. top-eco-12 (runs/top_eco_12.rst), built so from an empty build/, passes sign-off's
   routing group (setup +14.8 ps, hold +4.2 ps on the ECO's own extraction) and flat timing (+34.1
-  ps on the key port at SS); of sign-off, only the routing group has been judged on it, so every
-  top figure above is still release 1.0's, built at 22 ps.
+  ps on the key port at SS). Its whole sign-off ends SIGNOFF OPEN (28 passed; open: ir, and
+  electrical on `wire9808/A` alone, at FF), with setup +14.8 ps and hold +4.2 ps. The figures
+  above stay release 1.0's, built at 22 ps: top-eco-12 is recorded as a build, not a release.
 - The top's IR drop as sign-off measures it (2.36% on VSS, on every top since the third and on
   release 1.0, with each slice at its own run's 65.11 mW): a fault of the command for hardened
   blocks, whose solver attaches a slice's whole current at one node (pending row

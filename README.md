@@ -27,7 +27,10 @@ the clock limits, lvs, and the deck's DRC and the router's rules with no marker;
 on 4 spine repeaters (up to 355.2 ps against 320 ps) and IR as sign-off's solver reads it (a
 'tool:' row), and its routing and drc groups failed only on their pending rows, which had nothing
 left under them and are now removed. Flat timing finds every slice port budget met in all eight
-placements and misses the top's own hold on one key input by 0.8 ps at SS. Every timing, power
+placements and misses the top's own hold on one key input by 0.8 ps at SS. top-eco-12 (dc22f07,
+runs/top_eco_12.rst), built from an empty build/ with the key inputs padded to 30 ps, passes flat
+timing, and its whole top run ends SIGNOFF OPEN (28 passed; open only on IR's 'tool:' row and on
+one pin's slew). Every timing, power
 and IR figure rests on the abstract SRAM views, so they are estimates.
 
 | Target | Specification | Measured | Run, commit |
@@ -42,10 +45,10 @@ and IR figure rests on the abstract SRAM views, so they are estimates.
 | Routing, slice | no DRC marker | no router marker, deck DRC clean | release 1.0 (slice as route-5, a0c8062) |
 | Setup at SS, 5% OCV, top | slack >= 0 | met in both modes at every corner; **+16.9 ps** at SS | release 1.0, 8cd7f6e (whole `signoff run`) |
 | Hold at SS, TT and FF, top | slack >= 0 | met in both modes at every corner; +4.5 ps (worst) | release 1.0, 8cd7f6e (same run) |
-| Slew, top | at most 320 ps | **4 pins over** at SS: `wire9286/A` 355.2 ps, `wire9808/A` 336.3 ps, `g_column[1].u_column_register.data[1]_reg/D` 332.8 ps, `wire9256/A` 328.4 ps, along the spine | release 1.0, 8cd7f6e (same run) |
+| Slew, top | at most 320 ps | **4 pins over** at SS: `wire9286/A` 355.2 ps, `wire9808/A` 336.3 ps, `g_column[1].u_column_register.data[1]_reg/D` 332.8 ps, `wire9256/A` 328.4 ps, along the spine; top-eco-12: **1 pin over**, `wire9808/A` at FF in both modes (0.32 ns as sign-off prints it, against 0.32; 317.1 ps at SS) | release 1.0, 8cd7f6e (same run); top-eco-12, dc22f07 (whole `signoff run`) |
 | Clocks, top | slew at most 60 ps at TT, port skew at most 50 ps on `clk` | clock slew 31.9 ps at TT; port skew on `clk` 17.3 ps at SS (`reg_clk`, 100 MHz: 126.5 ps against its 500 ps) | release 1.0, 8cd7f6e (same run) |
 | Routing, top | no DRC marker | no router marker; the deck's DRC finds no rule broken on its 931 windows (the corner spacing and the V7 rules of the seventh top are gone) | release 1.0, 8cd7f6e (same run) |
-| Flat timing and port budgets in all eight placements | no boundary path beyond its budget | **fails** with 1 item: the top's own hold from `key_dst_addr[0]`, -0.8 ps at SS; every slice port budget is met | `make flat-timing`, release 1.0, 8cd7f6e (runs/flat_timing.rst) |
+| Flat timing and port budgets in all eight placements | no boundary path beyond its budget | passes: key port hold +34.1 ps at SS, every slice port budget met (release 1.0, padded to 22 ps, failed with 1 item: `key_dst_addr[0]` hold -0.8 ps at SS) | `make flat-timing`, top-eco-12, dc22f07 (runs/top_eco_12.rst); release 1.0, 8cd7f6e (runs/flat_timing.rst) |
 | Scan shift through all 34 chains | every chain shifts | passes | `make check-scan-shift`, release 1.0, 8cd7f6e |
 | SLVT share | at most 28% of cells | 5.7% over both levels | `make checks`, release 1.0, 8cd7f6e |
 | Idle standard-cell power (TT) | at most 15% of full-rate power | 2.37% (2.45 mW idle against 103.2 mW at full rate, both levels) | `make idle-power`, release 1.0, 8cd7f6e (runs/power.rst) |
@@ -101,6 +104,16 @@ Closed:
   of the placed slice, the hand-off views' read-back (`make handoff-check`) and the budget views
   (runs/own_checks.rst).
 
+- Flat timing with the key inputs padded to 30 ps: release 1.0 (22 ps) missed the top's own hold
+  from `key_dst_addr[0]` by 0.8 ps at SS, since flat timing counts the key inputs from the mean
+  clock arrival of every register, the slices' included. Two trial builds at 30 ps failed sign-off's
+  routing group on an M3 end-of-line pair made by one of the ECO's corner patches
+  (runs/top_eco_9.rst, runs/top_eco_11.rst); the corner step now takes such a patch back and
+  carries the pair's other line end. top-eco-12 (runs/top_eco_12.rst), built so from an empty
+  build/, passes flat timing (+34.1 ps on the key port at SS) and sign-off's routing and drc
+  groups; its whole sign-off ends SIGNOFF OPEN (28 passed; open: ir, electrical), setup +14.8 ps,
+  hold +4.2 ps. The table's other top figures stay release 1.0's.
+
 Open (each miss is listed in `signoff/pending`):
 - The top's slew on 4 pins along the spine (up to 355.2 ps at SS against 320 ps), repeaters of the
   key broadcast and a column register, whose nets the ECO routes again beside its new cells; the
@@ -113,19 +126,6 @@ Open (each miss is listed in `signoff/pending`):
   sign-off finds `wire9808/A` alone over the limit, at FF in both modes (runs/top_eco_12.rst).
   Pending row `pce_top:electrical:slew/*`: sign-off's slew item is one mode at one corner, so the
   row cannot name the pins, and it takes both modes and every corner.
-- Flat timing (1 item, runs/flat_timing.rst): the top's own hold from `key_dst_addr[0]`, -0.8 ps at
-  SS. Flat timing counts the key inputs from the mean clock arrival of every register, the slices'
-  included, while release 1.0's ECO padded them to 22 ps in the top's own timing. Padded to 30 ps,
-  flat timing passes on two trial builds (+42.3 ps and +34.5 ps on the key port), but each fails
-  sign-off's routing group on an end-of-line pair on M3 (one of them on two shorts as well), and
-  neither has had a whole sign-off run (runs/top_eco_9.rst). The Makefile now pads to 30 ps. The
-  pair is made by one of the ECO's corner patches, which carries a line end to 25 nm of a third
-  net's; the corner step now takes such a patch back and carries the pair's other line end
-  instead. top-eco-12 (runs/top_eco_12.rst), built so from an empty build/, passes sign-off's
-  routing group (setup +14.8 ps, hold +4.2 ps on the ECO's own extraction) and flat timing (+34.1
-  ps on the key port at SS). Its whole sign-off ends SIGNOFF OPEN (28 passed; open: ir, and
-  electrical on `wire9808/A` alone, at FF), with setup +14.8 ps and hold +4.2 ps. The figures
-  above stay release 1.0's, built at 22 ps: top-eco-12 is recorded as a build, not a release.
 - The top's IR drop as sign-off measures it (2.36% on VSS, on every top since the third and on
   release 1.0, with each slice at its own run's 65.11 mW): a fault of the command for hardened
   blocks, whose solver attaches a slice's whole current at one node (pending row

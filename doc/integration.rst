@@ -87,9 +87,6 @@ its own:
 * The management block has the same 0 ps minimum on the ``reg_*`` ports against ``reg_clk``, and
   the scan ports in ``shift``.
 
-Note that flat timing still reads the block's own hold on a key input short at SS (see Open
-items), so until that is closed the parser should not change ``key_*`` right at the reference.
-
 The insertion delay is the mean register arrival behind the edge at the block's pin. It grows with
 the slew of that edge, so the abstract stage writes it for a range of slews into the
 ``pce_top_{slow,typical,fast}.clock`` views. Sign-off drives the pin from a
@@ -428,7 +425,7 @@ The following rests on estimates or was not analysed:
 Open items
 ----------
 
-The block is not signed off. The top's last whole sign-off run (release 1.0, signoff 1.6d) ended
+The block is not signed off. Release 1.0's whole top sign-off run (signoff 1.6d) ended
 ``SIGNOFF FAIL pce_top (not signed off): 25 passed; failed: routing, drc; open: ir, electrical``,
 where routing and drc failed only because nothing failed under their pending rows, since removed:
 the router's checker finds no marker and the deck breaks no rule it judges. The slice's own run

@@ -223,29 +223,38 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/stamps/5_route
 # changed nets in a session of their own with every other wire held (flow/scripts/eco_route.tcl),
 # and pads the key inputs' hold to 30 ps: flat timing counts the key inputs from an earlier clock
 # reference and read release 1.0, padded to 22 ps, at -0.8 ps, and top-eco-10, padded to 30 ps,
-# at +34.5 ps (runs/top_eco_9.rst). Four sessions then route the nets of the held route's
-# line-end markers again and patch the line ends that it left at corner spacing, carrying a
-# pair's other line end where the first patch enters a third net's end-of-line area
-# (flow/scripts/eco_corners.tcl), and a last one gives the drivers of the extraction's last slew
-# misses their LVT twins with every wire kept (flow/scripts/eco_slew.tcl). Repeaters on the
-# extraction's slew misses (ECO_SLEW_REPEATERS=BUFx4_ASAP7_75t_R) with a third pass were tried on
-# the release route and are left off: each pass's reroute beside its new cells made new long M2
-# runs, and setup fell from +14.7 to +0.1 ps with two shorts left (runs/top_eco_9.rst).
+# at +34.5 ps (runs/top_eco_9.rst). A session then routes each net with a load over 310 ps on the
+# extraction again from M4 up, with every other wire held, and gives the drivers of the misses
+# left their LVT twins (flow/scripts/eco_slew.tcl): sign-off's extraction reads such pins up to a
+# few ps above the flow's. Four sessions then route the nets of the held routes' line-end markers
+# again and patch the line ends that they left at corner spacing, carrying a pair's other line end
+# where the first patch enters a third net's end-of-line area (flow/scripts/eco_corners.tcl).
+# Repeaters on the extraction's slew misses (ECO_SLEW_REPEATERS=BUFx4_ASAP7_75t_R) with a third
+# pass were tried on the release route and are left off: each pass's reroute beside its new cells
+# made new long M2 runs, and setup fell from +14.7 to +0.1 ps with two shorts left
+# (runs/top_eco_9.rst). The passes and the later sessions have stamps of their own, so that a
+# change to the later sessions starts again from the passes' database (5_3_eco_2.odb).
 TOP_ECO = ECO_PASSES=2 ECO_ROUTER=held ECO_INPUT_HOLD="key_* 30" CROSSINGS=$(SCRIPTS)/crossings.tcl \
 	CLOCK_BALANCE=12
-$(TOP_DIR)/stamps/5_3_eco: $(TOP_DIR)/5_2_route.odb $(TOP_SDC) $(SETUP) $(ECO_SCRIPTS) \
-		$(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/crossings.tcl $(SCRIPTS)/clock_balance.tcl \
-		$(SCRIPTS)/eco_slew.tcl $(SCRIPTS)/eco_corners.tcl FORCE
+TOP_ECO_SLEW = ECO_SLEW_TARGET=310 CROSSINGS=$(SCRIPTS)/crossings.tcl
+$(TOP_DIR)/stamps/5_3_eco_passes: $(TOP_DIR)/5_2_route.odb $(TOP_SDC) $(SETUP) $(ECO_SCRIPTS) \
+		$(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/crossings.tcl $(SCRIPTS)/clock_balance.tcl FORCE
 	$(call stamp,$(TOP_SETTINGS) $(TOP_ECO))
-$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/stamps/5_3_eco
+$(TOP_DIR)/5_3_eco_2.odb: $(TOP_DIR)/stamps/5_3_eco_passes
 	$(call openroad_stage,$(TOP_DIR),5_3_eco_1,$(SCRIPTS)/eco.tcl,$(TOP_SETTINGS) $(TOP_ECO) ECO_PASS=1)
 	$(call openroad_stage,$(TOP_DIR),5_3_eco_2,$(SCRIPTS)/eco.tcl,$(TOP_SETTINGS) $(TOP_ECO) ECO_PASS=2)
+$(TOP_DIR)/stamps/5_3_eco: $(TOP_DIR)/5_3_eco_2.odb $(TOP_SDC) $(SETUP) $(SCRIPTS)/eco_route.tcl \
+		$(SCRIPTS)/wire_steps.tcl $(SCRIPTS)/crossings.tcl $(SCRIPTS)/eco_slew.tcl \
+		$(SCRIPTS)/eco_corners.tcl FORCE
+	$(call stamp,$(TOP_SETTINGS) $(TOP_ECO_SLEW))
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/stamps/5_3_eco
+	cp $(TOP_DIR)/5_3_eco_2.odb $(TOP_DIR)/5_3_eco.odb
+	$(call openroad_stage,$(TOP_DIR),5_3_eco_slew,$(SCRIPTS)/eco_slew.tcl,$(TOP_SETTINGS) $(TOP_ECO_SLEW))
 	$(call openroad_stage,$(TOP_DIR),5_3_eco_corners_1,$(SCRIPTS)/eco_corners.tcl,$(TOP_SETTINGS) ECO_CORNER_ROUND=1 \
 		CROSSINGS=$(SCRIPTS)/crossings.tcl)
 	$(call openroad_stage,$(TOP_DIR),5_3_eco_corners_2,$(SCRIPTS)/eco_corners.tcl,$(TOP_SETTINGS) ECO_CORNER_ROUND=2)
 	$(call openroad_stage,$(TOP_DIR),5_3_eco_corners_3,$(SCRIPTS)/eco_corners.tcl,$(TOP_SETTINGS) ECO_CORNER_ROUND=3)
 	$(call openroad_stage,$(TOP_DIR),5_3_eco_corners_4,$(SCRIPTS)/eco_corners.tcl,$(TOP_SETTINGS) ECO_CORNER_ROUND=4)
-	$(call openroad_stage,$(TOP_DIR),5_3_eco_slew,$(SCRIPTS)/eco_slew.tcl,$(TOP_SETTINGS))
 
 TOP_FINAL = $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef
 $(TOP_DIR)/stamps/6_final: $(TOP_DIR)/5_3_eco.odb $(TOP_SDC) $(SETUP) $(SCRIPTS)/final.tcl FORCE

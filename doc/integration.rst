@@ -429,10 +429,11 @@ The block is not signed off. Release 1.0's whole top sign-off run (signoff 1.6d)
 ``SIGNOFF FAIL pce_top (not signed off): 25 passed; failed: routing, drc; open: ir, electrical``,
 where routing and drc failed only because nothing failed under their pending rows, since removed:
 the router's checker finds no marker and the deck breaks no rule it judges. The slice's own run
-ends SIGNOFF PASS. A later build, top-eco-12 (commit dc22f07, key inputs padded to 30 ps), passes
-flat timing and its whole top run ends ``SIGNOFF OPEN pce_top (not signed off): 28 passed; open:
-ir, electrical``. The rows below stand in the project's pending list, and while any of them
-stands the design is not signed off.
+ends SIGNOFF PASS. A later build, top-eco-13 (commit e463b42: key inputs padded to 30 ps, spine
+nets near the slew limit routed again from M4 up), passes flat timing and slew; its whole top run
+is open on ir and failed only on the slew row of the pending list, which had nothing left under it
+and is removed. The row below stands in the project's pending list, and while it stands the design
+is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -440,12 +441,7 @@ stands the design is not signed off.
    * - Row
      - What stands
      - Figure
-   * - ``pce_top:electrical:slew/*``
-     - slew along the spine: on release 1.0 three repeaters of the key broadcast and the input of
-       a column register; on top-eco-12 one repeater input, ``wire9808/A``, at FF in both modes
-     - release 1.0: 355.2, 336.3, 332.8 and 328.4 ps at SS; top-eco-12: 0.32 ns as sign-off
-       prints it at FF (317.1 ps at SS); against 320 ps
    * - ``pce_top:ir:drop/VSS``
      - sign-off's solver feeds each slice's current in at one node (a fault of the tool);
        ``make check-ir``, which spreads each slice's current over its pins, reads 0.73% on ``VSS``
-     - 2.36% on ``VSS`` at ``u_slice2`` on release 1.0 and top-eco-12, against 1.5%
+     - 2.36% on ``VSS`` at ``u_slice2`` on release 1.0 and top-eco-13, against 1.5%

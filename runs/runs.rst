@@ -352,3 +352,14 @@ the standard-cell and macro area over the core. The record beside each row gives
      - routing and drc pass (router's checker: 5 single-net markers on M5, not reported by sign-off)
      - not read
      - top_eco_12.rst
+   * - top-eco-13
+     - e463b42
+     - top
+     - top-eco-12's passes' database; ECO slew step routes the three nets near the slew limit again from M4 up (two kept), corner rounds, final stage; whole sign-off with no miss outside the IR 'tool:' row (slew worst 317.9 ps at SS), flat timing
+     - +14.2
+     - 0.0
+     - +4.2
+     - 0
+     - routing and drc pass (router's checker: 5 single-net markers on M5, not reported by sign-off)
+     - not read
+     - top_eco_13.rst

@@ -27,11 +27,11 @@ the clock limits, lvs, and the deck's DRC and the router's rules with no marker;
 on 4 spine repeaters (up to 355.2 ps against 320 ps) and IR as sign-off's solver reads it (a
 'tool:' row), and its routing and drc groups failed only on their pending rows, which had nothing
 left under them and are now removed. Flat timing finds every slice port budget met in all eight
-placements and misses the top's own hold on one key input by 0.8 ps at SS. top-eco-12 (dc22f07,
-runs/top_eco_12.rst), built from an empty build/ with the key inputs padded to 30 ps, passes flat
-timing, and its whole top run ends SIGNOFF OPEN (28 passed; open only on IR's 'tool:' row and on
-one pin's slew). Every timing, power
-and IR figure rests on the abstract SRAM views, so they are estimates.
+placements and misses the top's own hold on one key input by 0.8 ps at SS. A later build,
+top-eco-13 (e463b42, runs/top_eco_13.rst), pads the key inputs to 30 ps and routes the nets near
+the slew limit again from M4 up in its ECO; it passes flat timing and slew, and its whole top run
+has no miss outside IR's 'tool:' row. Every timing, power and IR figure rests on the abstract SRAM
+views, so they are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -45,10 +45,10 @@ and IR figure rests on the abstract SRAM views, so they are estimates.
 | Routing, slice | no DRC marker | no router marker, deck DRC clean | release 1.0 (slice as route-5, a0c8062) |
 | Setup at SS, 5% OCV, top | slack >= 0 | met in both modes at every corner; **+16.9 ps** at SS | release 1.0, 8cd7f6e (whole `signoff run`) |
 | Hold at SS, TT and FF, top | slack >= 0 | met in both modes at every corner; +4.5 ps (worst) | release 1.0, 8cd7f6e (same run) |
-| Slew, top | at most 320 ps | **4 pins over** at SS: `wire9286/A` 355.2 ps, `wire9808/A` 336.3 ps, `g_column[1].u_column_register.data[1]_reg/D` 332.8 ps, `wire9256/A` 328.4 ps, along the spine; top-eco-12: **1 pin over**, `wire9808/A` at FF in both modes (0.32 ns as sign-off prints it, against 0.32; 317.1 ps at SS) | release 1.0, 8cd7f6e (same run); top-eco-12, dc22f07 (whole `signoff run`) |
+| Slew, top | at most 320 ps | release 1.0: **4 pins over** at SS: `wire9286/A` 355.2 ps, `wire9808/A` 336.3 ps, `g_column[1].u_column_register.data[1]_reg/D` 332.8 ps, `wire9256/A` 328.4 ps, along the spine; top-eco-13: none over, worst `wire9286/A` 317.9 ps at SS (314.8 ps at FF, 313.8 ps at TT) in both modes | release 1.0, 8cd7f6e (same run); top-eco-13, e463b42 (whole `signoff run`) |
 | Clocks, top | slew at most 60 ps at TT, port skew at most 50 ps on `clk` | clock slew 31.9 ps at TT; port skew on `clk` 17.3 ps at SS (`reg_clk`, 100 MHz: 126.5 ps against its 500 ps) | release 1.0, 8cd7f6e (same run) |
 | Routing, top | no DRC marker | no router marker; the deck's DRC finds no rule broken on its 931 windows (the corner spacing and the V7 rules of the seventh top are gone) | release 1.0, 8cd7f6e (same run) |
-| Flat timing and port budgets in all eight placements | no boundary path beyond its budget | passes: key port hold +34.1 ps at SS, every slice port budget met (release 1.0, padded to 22 ps, failed with 1 item: `key_dst_addr[0]` hold -0.8 ps at SS) | `make flat-timing`, top-eco-12, dc22f07 (runs/top_eco_12.rst); release 1.0, 8cd7f6e (runs/flat_timing.rst) |
+| Flat timing and port budgets in all eight placements | no boundary path beyond its budget | passes: key port hold +35.6 ps at SS, every slice port budget met (release 1.0, padded to 22 ps, failed with 1 item: `key_dst_addr[0]` hold -0.8 ps at SS) | `make flat-timing`, top-eco-13, e463b42 (runs/top_eco_13.rst); release 1.0, 8cd7f6e (runs/flat_timing.rst) |
 | Scan shift through all 34 chains | every chain shifts | passes | `make check-scan-shift`, release 1.0, 8cd7f6e |
 | SLVT share | at most 28% of cells | 5.7% over both levels | `make checks`, release 1.0, 8cd7f6e |
 | Idle standard-cell power (TT) | at most 15% of full-rate power | 2.37% (2.45 mW idle against 103.2 mW at full rate, both levels) | `make idle-power`, release 1.0, 8cd7f6e (runs/power.rst) |
@@ -62,7 +62,7 @@ The top's figures come from release 1.0's whole `signoff run signoff/pce_top.tom
 The runs are recorded in
 [runs/](runs/runs.rst): the slice's routes in runs/slice_route_2.rst, runs/slice_route_4.rst and
 runs/slice_route_5.rst, the top's in runs/top_route_1.rst to runs/top_route_7.rst,
-runs/top_eco_7.rst, runs/top_route_8.rst, runs/top_eco_8.rst and runs/top_trial_3.rst, release 1.0 in runs/release_1_0.rst, the ECO trials after it in runs/top_eco_9.rst, runs/top_eco_11.rst and runs/top_eco_12.rst; flat timing in runs/flat_timing.rst and power in runs/power.rst.
+runs/top_eco_7.rst, runs/top_route_8.rst, runs/top_eco_8.rst and runs/top_trial_3.rst, release 1.0 in runs/release_1_0.rst, the ECO trials and builds after it in runs/top_eco_9.rst, runs/top_eco_11.rst, runs/top_eco_12.rst and runs/top_eco_13.rst; flat timing in runs/flat_timing.rst and power in runs/power.rst.
 
 ## What is closed and what is open
 
@@ -106,26 +106,19 @@ Closed:
 
 - Flat timing with the key inputs padded to 30 ps: release 1.0 (22 ps) missed the top's own hold
   from `key_dst_addr[0]` by 0.8 ps at SS, since flat timing counts the key inputs from the mean
-  clock arrival of every register, the slices' included. Two trial builds at 30 ps failed sign-off's
-  routing group on an M3 end-of-line pair made by one of the ECO's corner patches
-  (runs/top_eco_9.rst, runs/top_eco_11.rst); the corner step now takes such a patch back and
-  carries the pair's other line end. top-eco-12 (runs/top_eco_12.rst), built so from an empty
-  build/, passes flat timing (+34.1 ps on the key port at SS) and sign-off's routing and drc
-  groups; its whole sign-off ends SIGNOFF OPEN (28 passed; open: ir, electrical), setup +14.8 ps,
-  hold +4.2 ps. The table's other top figures stay release 1.0's.
+  clock arrival of every register, the slices' included. The ECO's corner step takes back a line-end
+  patch that enters a third net's end-of-line area and carries the pair's other line end
+  (runs/top_eco_11.rst, runs/top_eco_12.rst). top-eco-13 passes flat timing (+35.6 ps on the key
+  port at SS) and sign-off's routing and drc groups.
+- The top's slew: the ECO's slew step routes each net with a load over 310 ps on the extraction
+  again from M4 up, one net a session with every other wire held, and keeps a new wire only where
+  its loads' slews fall and their hold holds (`flow/scripts/eco_slew.tcl`); the LVT swaps take any
+  miss left. On top-eco-13 it kept new wires for two of the three spine nets (`wire9808/A` 321.7 to
+  295.9 ps on the ECO's extraction), and sign-off finds no pin over the limit (worst 317.9 ps at SS);
+  release 1.0 had 4 pins over, up to 355.2 ps. top-eco-13's setup is +14.2 ps and hold +4.2 ps.
+  The table's other top figures stay release 1.0's.
 
 Open (each miss is listed in `signoff/pending`):
-- The top's slew on 4 pins along the spine (up to 355.2 ps at SS against 320 ps), repeaters of the
-  key broadcast and a column register, whose nets the ECO routes again beside its new cells; the
-  held route lays them on long M2 runs under the spine's held upper layers, and the resizer's repair
-  judges slew on its own estimate, not on the extraction. A repeater rule on the extraction's misses
-  moved them to other pins and is off (runs/top_eco_7.rst, runs/top_eco_9.rst). The ECO's last
-  session now gives the drivers of the extraction's last misses their LVT twins with every wire kept
-  (`flow/scripts/eco_slew.tcl`, runs/top_eco_11.rst): on top-eco-11's ECO it brought `wire9256/A` to
-  316.9 ps and left `wire9808/A` at 320.04 ps, 0.04 ps over; on top-eco-12, whose ECO repeats that step,
-  sign-off finds `wire9808/A` alone over the limit, at FF in both modes (runs/top_eco_12.rst).
-  Pending row `pce_top:electrical:slew/*`: sign-off's slew item is one mode at one corner, so the
-  row cannot name the pins, and it takes both modes and every corner.
 - The top's IR drop as sign-off measures it (2.36% on VSS, on every top since the third and on
   release 1.0, with each slice at its own run's 65.11 mW): a fault of the command for hardened
   blocks, whose solver attaches a slice's whole current at one node (pending row
@@ -135,8 +128,8 @@ Open (each miss is listed in `signoff/pending`):
   ECO and later stages at a later commit than the stages before (runs/release_1_0.rst).
   `signoff run --release` was not run on the top; on the slice it passes. The clock, scan, power
   and IR tables of doc/integration.rst and the figures of doc/plan.rst are the seventh top's,
-  which release 1.0 moves by at most a few picoseconds and 0.3 mW; its open items are release
-  1.0's.
+  which release 1.0 moves by at most a few picoseconds and 0.3 mW; its open items give release
+  1.0's and top-eco-13's runs.
 
 ## Building and testing
 

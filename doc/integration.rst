@@ -93,7 +93,7 @@ the slew of that edge, so the abstract stage writes it for a range of slews into
 ``BUFx4_ASAP7_75t_R`` and measures the mean arrival and the port skew, which is the largest
 distance of a port register's arrival from that mean.
 
-.. list-table:: Clock figures of the seventh top after its ECO (ps)
+.. list-table:: Clock figures of top-eco-13 (ps)
    :header-rows: 1
 
    * - Figure
@@ -101,42 +101,44 @@ distance of a port register's arrival from that mean.
      - TT
      - FF
    * - ``clk`` insertion delay, ideal edge at the pin
-     - 799.4
-     - 601.3
-     - 485.9
+     - 800.8
+     - 602.5
+     - 487.0
    * - ``clk`` insertion delay, 50 ps slew at the pin
-     - 812.9
-     - 612.7
-     - 494.7
+     - 814.4
+     - 613.9
+     - 495.8
    * - ``clk`` insertion delay, 100 ps slew at the pin
-     - 821.8
-     - 618.8
-     - 499.2
+     - 823.3
+     - 620.0
+     - 500.2
    * - ``clk`` insertion delay, 200 ps slew at the pin
-     - 833.4
-     - 626.4
-     - 504.3
+     - 834.9
+     - 627.6
+     - 505.3
    * - ``clk`` mean register arrival in sign-off
-     - 809.4
-     - 607.8
-     - 490.5
+     - 810.8
+     - 609.0
+     - 491.5
    * - ``reg_clk`` mean register arrival in sign-off
-     - 580.1
-     - 447.9
-     - 370.9
+     - 582.0
+     - 449.6
+     - 372.4
    * - ``clk`` port skew (limit 50 in ``func``, 500 in ``shift``)
-     - 15.6
-     - 14.6
-     - 14.1
+     - 17.5
+     - 16.2
+     - 15.4
    * - ``reg_clk`` port skew (limit 500)
      - 126.4
      - 92.0
      - 71.8
 
-The insertion delays come from the ``.clock`` views of run top-eco-7 as ``make handoff-check``
-read them back at commit 5154ae8. The arrivals and skews come from the clocks group of the same
-run's whole sign-off (``signoff run signoff/pce_top.toml``, signoff 1.6d, on slice route-5's
-views). The ``reg_clk`` tree is not balanced to the ``clk`` tree, since the two are asynchronous.
+The insertion delays come from the ``.clock`` views that ``make top-abstract`` wrote for run
+top-eco-13 (commit e463b42), as ``make handoff`` copied them into the hand-off. The arrivals and
+skews come from the clocks group of the same run's whole sign-off (``signoff run
+signoff/pce_top.toml``, signoff 1.6d, on the views of the slice built for top-eco-12, whose own
+sign-off figures equal route-5's). The ``reg_clk`` tree is not balanced to the ``clk`` tree, since
+the two are asynchronous.
 
 The chip need not gate ``clk`` while the engine is idle. It may stop ``clk`` while no key, table
 write or reset is in flight, and ``reg_clk`` while no access is pending. One root clock gate per
@@ -185,7 +187,7 @@ inverts, because the scan flip-flop has only an inverted output, so a chain with
 flip-flops delivers the complement of what entered it. All 34 chains have an odd length, so every
 ``scan_out`` shows the inverted bit.
 
-.. list-table:: Scan chains of the seventh top after its ECO
+.. list-table:: Scan chains of top-eco-13
    :header-rows: 1
 
    * - Chains
@@ -202,7 +204,8 @@ flip-flops delivers the complement of what entered it. All 34 chains have an odd
      - the inverted bit
 
 The lengths are those that ``make check-scan-shift`` found and passed in its simulation of the
-final netlists of run top-eco-7 and slice route-5 (34 chains, 3,275 shift cycles at 10 ns). A
+final netlists of run top-eco-13 and the slice built for it (34 chains, 3,275 shift cycles at
+10 ns). A
 chain's length changes with every build of the top, so the chip's pattern tool should take it from
 the hand-off netlist.
 
@@ -273,11 +276,9 @@ the LEF outline, every cell with layout except the SRAMs, which the kit ships wi
 which the chip's GDS merge must therefore supply), and one sta session for each of ``func`` at SS and FF and ``shift`` at TT, with the
 kit's Liberty and the views, the netlist, SPEF and flat SDC. It fails on a missing or empty file,
 a session that stops, a loaded net without parasitics, a netlist port missing from the Liberty
-view or the LEF, or a top slack more than 5 ps from sign-off's. On the views of run top-eco-7,
-collected at commit 5154ae8, it ends ``handoff_check PASS (6 figures within 5 ps of sign-off)``.
-That collection's manifest could not trace the top's ECO database to the scripts that wrote it,
-because the database is older than its stage stamp, and it notes that the slice's clock tree,
-route and ECO scripts have changed since slice route-5 was built.
+view or the LEF, or a top slack more than 5 ps from sign-off's. On the views of run top-eco-13,
+collected at commit 1f87330, it ends ``handoff_check PASS (6 figures within 5 ps of sign-off)``,
+and both manifests find the inputs of every stage that wrote a view as in that checkout.
 
 The kit's SRAM views are abstract and exist only at the typical corner, and the same figures are
 used at all corners. The Liberty figures of paths that run through the SRAMs are therefore
@@ -353,14 +354,14 @@ Of the 535.7 mW, 432.5 mW is SRAM power (3.0 mW a macro), so the figure is an es
      - 535.7 (8 x 65.11 + 14.9)
      - 765
      - 3.8, 4.0
-     - top-eco-7 and slice route-5, whole sign-off runs
+     - top-eco-13 and the slice built for top-eco-12, whole sign-off runs
    * - idle (no keys, no writes)
      - 20.8
      - 30
      - 0.15, 0.16
      - idle and full-rate power record of top-route-5 and slice route-5
 
-The idle figure was not measured again on the seventh top.
+The idle figure was not measured again on top-eco-13.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -379,22 +380,22 @@ The top's share of the 2% static drop per rail is 1.5%, and the slice's is 0.5%.
      - 1.49% (10.4 mV at ``u_slice0``)
      - 2.36% (16.5 mV at ``u_slice2``)
      - 1.5%
-     - top-eco-7, whole sign-off run
+     - top-eco-13, whole sign-off run
    * - ``make check-ir``, at the slices' pins
      - 0.70% (4.90 mV)
      - 0.73% (5.13 mV)
      - 1.5%
-     - top-eco-7
+     - top-eco-13
    * - ``make check-ir``, at the top's cells
      - 0.66% (4.61 mV)
-     - 0.60% (4.19 mV)
+     - 0.60% (4.20 mV)
      - 1.5%
-     - top-eco-7
+     - top-eco-13
    * - sign-off ``ir`` of the slice
      - 0.22% (1.54 mV)
      - 0.30% (2.10 mV)
      - 0.5%
-     - slice route-5, whole sign-off run
+     - the slice built for top-eco-12, whole sign-off run
 
 Sign-off's solver joins all pins of a hardened slice at one node and feeds the whole slice's
 current in there, so its figure on ``VSS`` is the drop of 93 mA forced through one point of the top's

@@ -120,3 +120,16 @@ key port's worst hold in func is +35.6 ps at SS, +19.8 ps at FF and +27.7 ps at 
 +34.1, +21.6 and +27.6 ps); every slice port budget is met in all eight placements and both
 modes, and the worst flat setup is +14.2 ps at SS. Its table is build/flat_timing/flat_timing.rst
 of this build; runs/flat_timing.rst stays release 1.0's.
+
+Views, hand-off and own checks
+------------------------------
+
+On this build, at commit 1f87330: ``make top-abstract`` (173 s; one session a corner) wrote the
+top's views; ``make handoff`` (344 s) collected both levels' views and ended ``handoff_check PASS
+(6 figures within 5 ps of sign-off)``, the top's read-back slacks within 0.81 ps of the whole run
+above, with both manifests finding every stage's inputs as in the checkout; ``make
+check-scan-shift`` (1,312 s) shifted all 34 chains (0 to 31 of 927 flip-flops, 32 of 3,211, 33 of
+327) and ended ``scan_shift PASS``; ``make check-ir`` (841 s) ended ``check_ir: PASS`` with 0.70%
+(VDD) and 0.73% (VSS) at the slices' pins and 0.66% and 0.60% at the top's cells. The clock view's
+mean arrivals at SS are 800.8 ps with an ideal edge at the pin and 814.4, 823.3 and 834.9 ps at
+50, 100 and 200 ps of slew. doc/integration.rst gives these figures.

@@ -126,10 +126,10 @@ Open (each miss is listed in `signoff/pending`):
   (`make check-ir`, 0.73% at worst) and is no sign-off.
 - Release 1.0's run was started as one `make signoff` and then run in its parts, with the top's
   ECO and later stages at a later commit than the stages before (runs/release_1_0.rst).
-  `signoff run --release` was not run on the top; on the slice it passes. The clock, scan, power
-  and IR tables of doc/integration.rst and the figures of doc/plan.rst are the seventh top's,
-  which release 1.0 moves by at most a few picoseconds and 0.3 mW; its open items give release
-  1.0's and top-eco-13's runs.
+  `signoff run --release` was not run on the top; on the slice it passes. The figures of
+  doc/plan.rst are the seventh top's, which release 1.0 moves by at most a few picoseconds and
+  0.3 mW. doc/integration.rst gives top-eco-13's clock, scan, power, IR and hand-off figures; its
+  idle supply current is still top-route-5's, not measured again.
 
 ## Building and testing
 

@@ -431,10 +431,9 @@ The block is not signed off. Release 1.0's whole top sign-off run (signoff 1.6d)
 where routing and drc failed only because nothing failed under their pending rows, since removed:
 the router's checker finds no marker and the deck breaks no rule it judges. The slice's own run
 ends SIGNOFF PASS. A later build, top-eco-13 (commit e463b42: key inputs padded to 30 ps, spine
-nets near the slew limit routed again from M4 up), passes flat timing and slew; its whole top run
-is open on ir and failed only on the slew row of the pending list, which had nothing left under it
-and is removed. The row below stands in the project's pending list, and while it stands the design
-is not signed off.
+nets near the slew limit routed again from M4 up), passes flat timing and slew, and its whole top
+run ends ``SIGNOFF OPEN pce_top (not signed off): 29 passed; open: ir``. The row below stands in
+the project's pending list, and while it stands the design is not signed off.
 
 .. list-table::
    :header-rows: 1

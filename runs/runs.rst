@@ -355,7 +355,7 @@ the standard-cell and macro area over the core. The record beside each row gives
    * - top-eco-13
      - e463b42
      - top
-     - top-eco-12's passes' database; ECO slew step routes the three nets near the slew limit again from M4 up (two kept), corner rounds, final stage; whole sign-off with no miss outside the IR 'tool:' row (slew worst 317.9 ps at SS), flat timing
+     - top-eco-12's passes' database; ECO slew step routes the three nets near the slew limit again from M4 up (two kept), corner rounds, final stage; whole sign-off SIGNOFF OPEN (29 passed; open: ir) once the slew pending row, with nothing under it, was removed (slew worst 317.9 ps at SS), flat timing
      - +14.2
      - 0.0
      - +4.2

@@ -104,13 +104,22 @@ Every slew item passes, in both modes at every corner:
    slew/func/FF pass 0 pins over; worst wire9286/A 0.3148 ns (at most 0.32)
    slew/shift/SS, TT, FF: the same figures
 
-So electrical failed only on its pending row, which had nothing left under it and is removed.
-Setup is +14.2 ps (SS, func; ``u_reducer.column_q[19]_reg`` to ``u_reducer.pair_q[15]_reg`` in
-flat timing), hold +4.2 ps (FF), the clock slew 31.86 ps at TT, the port skew on ``clk`` 17.5 ps
-at SS, power 535.75 mW; the IR 'tool:' row reads 2.36% on VSS at the same node as release 1.0 and
-top-eco-12 (also read again on top-eco-12's database with ``--only ir``, 1,595 s, the same
-2.3603%). The run was not recorded (no ``--record``): runs/signoff.csv stays release 1.0's,
-within whose 2% the record check finds this run.
+So electrical failed only on its pending row, which had nothing left under it and is removed
+(commit 1f87330). The whole run again at that commit (``signoff run signoff/pce_top.toml -j 8
+--out build/signoff/pce_top_2``, 6,601 s) ends:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   OPEN  ir           1 of 2 items passed
+   SIGNOFF OPEN pce_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+Both runs read setup +14.2 ps (SS, func; ``u_reducer.column_q[19]_reg`` to
+``u_reducer.pair_q[15]_reg`` in flat timing), hold +4.2 ps (FF), clock slew 31.86 ps at TT, port
+skew on ``clk`` 17.5 ps at SS and 535.75 mW. The IR 'tool:' row reads 2.36% on VSS at the same
+node as release 1.0 and top-eco-12 (also read again on top-eco-12's database with ``--only ir``,
+1,595 s, the same 2.3603%). Neither run was recorded (no ``--record``): runs/signoff.csv stays
+release 1.0's, within whose 2% the record check finds both.
 
 Flat timing
 -----------

@@ -30,8 +30,8 @@ left under them and are now removed. Flat timing finds every slice port budget m
 placements and misses the top's own hold on one key input by 0.8 ps at SS. A later build,
 top-eco-13 (e463b42, runs/top_eco_13.rst), pads the key inputs to 30 ps and routes the nets near
 the slew limit again from M4 up in its ECO; it passes flat timing and slew, and its whole top run
-has no miss outside IR's 'tool:' row. Every timing, power and IR figure rests on the abstract SRAM
-views, so they are estimates.
+ends SIGNOFF OPEN (29 passed; open only on IR's 'tool:' row). Every timing, power and IR figure
+rests on the abstract SRAM views, so they are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|

@@ -112,11 +112,12 @@ Closed:
   port at SS) and sign-off's routing and drc groups.
 - The top's slew: the ECO's slew step routes each net with a load over 310 ps on the extraction
   again from M4 up, one net a session with every other wire held, and keeps a new wire only where
-  its loads' slews fall and their hold holds (`flow/scripts/eco_slew.tcl`); the LVT swaps take any
-  miss left. On top-eco-13 it kept new wires for two of the three spine nets (`wire9808/A` 321.7 to
-  295.9 ps on the ECO's extraction), and sign-off finds no pin over the limit (worst 317.9 ps at SS);
-  release 1.0 had 4 pins over, up to 355.2 ps. top-eco-13's setup is +14.2 ps and hold +4.2 ps.
-  The table's other top figures stay release 1.0's.
+  its loads' slews fall and their hold stays met (`flow/scripts/eco_slew.tcl`); the LVT swaps take
+  any miss left. On top-eco-13 it kept new wires for two of the three spine nets (`wire9808/A` 321.7
+  to 295.9 ps on the ECO's extraction), and sign-off finds no pin over the limit; the worst,
+  `wire9286/A` at 317.9 ps at SS, kept its old wire since its new one was slower, so its margin is
+  2.1 ps. Release 1.0 had 4 pins over, up to 355.2 ps. top-eco-13's setup is +14.2 ps and hold
+  +4.2 ps. The table's other top figures stay release 1.0's.
 
 Open (each miss is listed in `signoff/pending`):
 - The top's IR drop as sign-off measures it (2.36% on VSS, on every top since the third and on
